@@ -1,0 +1,685 @@
+Interface specification
+=======================
+
+This document defines what is seen at the ports and control registers of
+Kalimba-VPU (``kvpu_top``) and of its hardened cluster (``kvpu_cluster``).
+The testbench and the reference model are written from it. Numbers are
+decimal unless written with ``0x``. Word addresses count 32-bit words in a
+cluster's local memory and 128-bit words in the shared memory.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 847 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_lite_n``
+     - in
+     - 1
+     - async
+     - control-register reset, active low
+   * - ``op_valid``, ``op_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - operation link handshake
+   * - ``op_data``
+     - in
+     - 128
+     - clk
+     - decoded operation
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1, 1
+     - clk
+     - write address handshake
+   * - ``axi_awid``, ``axi_awaddr``, ``axi_awlen``, ``axi_awsize``, ``axi_awburst``
+     - in
+     - 4, 32, 8, 3, 2
+     - clk
+     - write address
+   * - ``axi_awlock``, ``axi_awcache``, ``axi_awprot``
+     - in
+     - 1, 4, 3
+     - clk
+     - accepted and not used
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1, 1
+     - clk
+     - write data handshake
+   * - ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``
+     - in
+     - 128, 16, 1
+     - clk
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1, 1
+     - clk
+     - write response handshake
+   * - ``axi_bid``, ``axi_bresp``
+     - out
+     - 4, 2
+     - clk
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1, 1
+     - clk
+     - read address handshake
+   * - ``axi_arid``, ``axi_araddr``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
+     - in
+     - 4, 32, 8, 3, 2
+     - clk
+     - read address
+   * - ``axi_arlock``, ``axi_arcache``, ``axi_arprot``
+     - in
+     - 1, 4, 3
+     - clk
+     - accepted and not used
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1, 1
+     - clk
+     - read data handshake
+   * - ``axi_rid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``
+     - out
+     - 4, 128, 2, 1
+     - clk
+     - read data
+   * - ``lite_awvalid``, ``lite_awready``, ``lite_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - clk_lite
+     - write address
+   * - ``lite_wvalid``, ``lite_wready``, ``lite_wdata``, ``lite_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - clk_lite
+     - write data
+   * - ``lite_bvalid``, ``lite_bready``, ``lite_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - clk_lite
+     - write response
+   * - ``lite_arvalid``, ``lite_arready``, ``lite_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - clk_lite
+     - read address
+   * - ``lite_rvalid``, ``lite_rready``, ``lite_rdata``, ``lite_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - clk_lite
+     - read data
+   * - ``lite_irq``
+     - out
+     - 1
+     - clk_lite
+     - interrupt, active high, level
+   * - ``lite_phase``
+     - out
+     - 1
+     - clk
+     - high in the clk cycle that ends on a rising edge of clk_lite
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - clk
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - clk
+     - scan chains
+
+The operation link and the AXI4 port follow the usual valid/ready rule: a
+transfer takes place in each rising edge of ``clk`` at which valid and ready
+are both high. The AXI4-Lite port does the same on ``clk_lite``. Every
+output, ready signals included, comes from a register, and no input reaches
+an output without a register between them.
+
+``clk_lite`` is ``clk`` divided by two inside the subsystem. A master on the
+AXI4-Lite port samples and drives the port on the rising edges of ``clk``
+at the end of cycles in which ``lite_phase`` is high.
+
+Operation format
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - mask
+     - clusters that receive the operation, bit k for cluster k
+   * - 7:4
+     - class
+     - 0 ALU, 1 MAC, 2 ACCRD, 3 LOAD, 4 STORE, 5 MOVE, 6 ENABLE, 7 LOOP,
+       8 to 15 no operation
+   * - 11:8
+     - func
+     - function within the class
+   * - 15:12
+     - rd
+     - destination register
+   * - 19:16
+     - ra
+     - source register A
+   * - 23:20
+     - rb
+     - source register B
+   * - 27:24
+     - rc
+     - source register C
+   * - 30:28
+     - type A
+     - bit 2 signed, bits 1:0 size (0 32-bit, 1 16-bit, 2 8-bit, 3 taken as 32-bit)
+   * - 33:31
+     - type B
+     - as type A
+   * - 36:34
+     - type out
+     - as type A
+   * - 37
+     - sat
+     - saturate ALU results
+   * - 46:38
+     - literal
+     - 9-bit literal, its use given per function
+   * - 78:47
+     - scalar
+     - 32-bit scalar, address base or value
+   * - 94:79
+     - stride
+     - 16-bit signed stride
+   * - 127:95
+     -
+     - ignored
+
+A 32-bit word holds one 32-bit element, two 16-bit elements (element 0 in
+bits 15:0) or four 8-bit elements (element 0 in bits 7:0). Below, ``sh`` is
+literal bits 4:0, ``w`` is the element width of the type named, and an
+element result is either wrapped modulo 2^w or, where saturation applies,
+clamped to the range of the type (signed: -2^(w-1) to 2^(w-1)-1, unsigned:
+0 to 2^w-1). An unused function code of any class is a no operation.
+
+Lane state and enables
+----------------------
+
+Each lane holds sixteen 32-bit registers r0 to r15, a 96-bit accumulator, an
+8-deep enable stack with its current enable bit, and its lane index i
+(0 to LANES-1). The cluster holds the remaining element count ``remaining``
+and a sticky error flag. A lane is active for an operation when its current
+enable is 1 and i < ``remaining``. An inactive lane writes no register,
+accumulator or memory word, and makes no memory access.
+
+Registers, accumulators and memories are not reset and read as unknown until
+written. At reset every current enable is 1, every stack is empty,
+``remaining`` is 0xFFFFFFFF and the error flag is 0.
+
+Operations take effect in the order received, as if one completed before
+the next began. The pipeline interlocks to keep this order (see Cluster
+pipeline).
+
+ALU (class 0)
+-------------
+
+All lanes compute; active lanes write the result to rd. Element-wise
+functions work on elements of the type out size and signedness; type A and
+type B are not used by the ALU. ``Bs`` is the 32-bit word B shifted left by
+``sh``, with zeros in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - Name
+     - Result
+   * - 0
+     - ADD
+     - each element ``A + Bs``, saturated if sat, else wrapped
+   * - 1
+     - SUB
+     - each element ``A - Bs``, saturated if sat, else wrapped
+   * - 2
+     - ADD3
+     - each element ``A + B + C``, saturated if sat, else wrapped
+   * - 3
+     - SHR
+     - 32-bit ``B >> sh``, arithmetic if type out is signed, else logical
+   * - 4
+     - ROT
+     - 32-bit B rotated left by ``sh``
+   * - 5
+     - EXTRACT
+     - bits ``pos+w-1:pos`` of B in the low bits, ``pos`` = literal 4:0,
+       ``w`` = literal 8:5 plus 1; bits above bit 31 of B read 0; sign
+       extended from bit w-1 if type out is signed, else zero extended
+   * - 6
+     - INSERT
+     - ``(A & ~M) | ((B << pos) & M)``, M = ``(2^w - 1) << pos`` cut to 32
+       bits, ``pos`` and ``w`` as for EXTRACT
+   * - 7
+     - LOGIC
+     - bit k of the result is literal bit ``4*A[k] + 2*B[k] + C[k]``
+   * - 8
+     - MIN
+     - each element the lesser of A and B
+   * - 9
+     - MAX
+     - each element the greater of A and B
+   * - 10
+     - ABSDIFF
+     - each element ``|A - B|`` taken exactly, then wrapped to w bits
+   * - 11
+     - MOVS
+     - ``scalar + i * stride``, 32-bit, wrapped
+
+MAC (class 1)
+-------------
+
+The MAC works in wide mode when type A size is 16 or 32 and in narrow mode
+when it is 8. Elements of A take type A's signedness and elements of B take
+type B's. Wide mode views the accumulator as two signed 40-bit fields, acc0
+in bits 39:0 and acc1 in bits 79:40, and every wide write clears bits 95:80.
+Narrow mode views it as four signed 24-bit fields, acc k in bits
+24k+23:24k. Products are ``p k = A k * B k`` (two in wide mode, four in
+narrow mode). Every accumulator write saturates to the signed range of its
+field (-2^39 to 2^39-1, or -2^23 to 2^23-1). Only active lanes write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - Name
+     - Result
+   * - 0
+     - MUL
+     - acc k = p k
+   * - 1
+     - MAC
+     - acc k = acc k + p k
+   * - 2
+     - DOT
+     - acc0 = acc0 + sum of all p k; other fields unchanged
+   * - 3
+     - SAD
+     - acc0 = acc0 + sum of ``|A k - B k|``; other fields unchanged
+   * - 4
+     - ACCSET
+     - wide: acc0 = A * 2^s, acc1 = B * 2^s, A and B as signed 32-bit;
+       narrow: acc k = A k * 2^s, A k as signed 8-bit; ``s`` = literal 3:0
+
+A MUL, MAC or DOT in wide mode counts as two 16-bit multiply-accumulates
+in each active lane.
+
+Accumulator read-out (class 2)
+------------------------------
+
+Active lanes write rd with fields of the accumulator, each shifted right
+arithmetically by ``sh`` and then clamped to the type out range (signed or
+unsigned). The func field is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type out size
+     - Result
+   * - 32
+     - one 32-bit element from acc1 if literal bit 5 is 1, else from acc0
+       (wide view)
+   * - 16
+     - element 1 from acc1, element 0 from acc0 (wide view)
+   * - 8
+     - element k from acc k (narrow view)
+
+Loads and stores (classes 3 and 4)
+----------------------------------
+
+A cluster's local memory holds 2048 32-bit words at word addresses 0 to
+2047. Each active lane computes one word address, taken modulo 2048:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - Mode
+     - Word address of lane i
+   * - 0
+     - strided
+     - ``scalar + i * stride``
+   * - 1
+     - indexed (gather, scatter)
+     - ``scalar + A``, A being the lane's own ra
+   * - 2
+     - indexed with lane index
+     - ``((scalar + A) << L) | i``, L = log2(LANES)
+
+A load writes the word to rd. A store writes rb to the word. Where lanes of
+one store write the same word, the word ends with the value of the highest
+numbered of them. Address bits 1:0 select the bank, bit 10 the macro and
+bits 9:2 the row.
+
+Block moves (class 5)
+---------------------
+
+A block move copies ``n`` = literal + 1 beats (1 to 512) between local and
+shared memory. Beat k joins local words ``4*(R+k)`` to ``4*(R+k)+3``
+(``R`` = scalar bits 10:2, the row index, taken modulo 512) with shared word
+``S+k`` (``S`` = scalar bits 26:16, taken modulo 2048). Local word
+``4*(R+k)+j`` is bits ``32j+31:32j`` of the shared word. func 0 copies local
+to shared, func 1 shared to local. Lane enables do not apply.
+
+The move takes effect in order with every older and younger local memory
+operation of its cluster: older ones complete first, and a younger load or
+store in which any lane's address lies in the move's local range waits until
+the move has completed. A younger operation outside the range, and any ALU,
+MAC or control operation, goes on during the move. A second move waits for
+the first to complete. A move to shared memory is complete when every
+write has been acknowledged.
+
+Enable stack (class 6)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - Name
+     - Action in every lane
+   * - 0
+     - PUSH
+     - push the current enable; new enable = old enable AND (A cond B)
+   * - 1
+     - ELSE
+     - new enable = (top of stack) AND NOT (current enable)
+   * - 2
+     - POP
+     - current enable = top of stack; pop
+   * - 3
+     - CLEAR
+     - empty the stack, enable 1, clear the cluster's error flag
+
+The condition is literal 2:0 on 32-bit A and B: 0 EQ, 1 NE, 2 LT signed,
+3 GE signed, 4 LT unsigned, 5 GE unsigned, 6 true, 7 false. A PUSH to a full
+stack (8 entries), and an ELSE or POP on an empty one, sets the error flag
+and changes nothing else. The flag is seen as ``status_error`` and in the
+ERROR register.
+
+Loop control (class 7)
+----------------------
+
+func 0 (SETLEN) sets ``remaining`` to scalar. func 1 (NEXT) lowers it by
+LANES, stopping at 0. Lane i is past the end of the array when
+i >= ``remaining``.
+
+Cluster pipeline
+----------------
+
+One operation issues per cycle through stages Q, I, R, E1, E2, E3 and W.
+The register file is written only in W. The ALU rotates and masks its B
+operand in E1 and adds or combines the three inputs in E2, so shift-and-add
+takes one pass. Results are bypassed to R from E3 (ALU) and W (every class).
+
+An operation in R waits, with a bubble sent into E1, while:
+
+* an operation in E1 or E2 writes one of its source registers;
+* a load or accumulator read-out in E3 writes one of its source registers;
+* an ENABLE or LOOP operation is in E1.
+
+Sources are A, B and C for ALU; A and B for MAC and PUSH; A for indexed
+loads; B, and A if indexed, for stores. A dependent ALU operation therefore
+issues two cycles after its producer, and a load's consumer four cycles
+after the load (load-to-use latency 4). A MAC followed by MAC or ACCRD needs
+no wait, because the accumulate is done in one cycle in E3.
+
+Memory operations are served in E2. Each bank grants one lane a cycle,
+lowest lane first; while lanes remain, stages I to E2 hold and E3 gets a
+bubble. An 8-lane unit-stride access takes two cycles. Each lane's loaded
+word is kept in its return register from the cycle after its own grant.
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock; reset, active low, synchronous, from the top's reset tree
+   * - ``op_valid``, ``op_ready``, ``op_data``
+     - in, out, in
+     - 1, 1, 128
+     - operations from the dispatcher
+   * - ``smem_req_valid``, ``smem_req_ready``
+     - out, in
+     - 1, 1
+     - shared-memory request handshake
+   * - ``smem_req_write``, ``smem_req_addr``, ``smem_req_data``
+     - out
+     - 1, 11, 128
+     - 1 for a write; shared word address; write data
+   * - ``smem_rsp_valid``, ``smem_rsp_ready``, ``smem_rsp_data``
+     - in, out, in
+     - 1, 1, 128
+     - response: read data, or an acknowledgement of a write
+   * - ``status_busy``, ``status_error``
+     - out
+     - 1, 1
+     - busy; sticky enable-stack error
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - scan
+
+Cluster ports use a registered-ready handshake. A transfer is made in each
+cycle in which valid is high. The sender may raise valid in cycle t+1 only
+if ready was high in cycle t, so both signals come straight from registers
+at both ends. Responses come back in the order of the requests.
+``status_busy`` is low only when the queue and pipeline are empty, no block
+move runs and every shared-memory write has been acknowledged.
+
+Shared memory
+-------------
+
+The shared memory holds 2048 128-bit words in eight banks. Bits 2:0 of the
+word address select the bank and bits 10:3 the row. On the AXI4 port, byte
+address ``a`` lies in word ``a[14:4]``, byte ``a[3:0]``.
+
+Five masters share the banks: clusters 0 to 3 and the AXI4 port. Each bank
+grants one request a cycle, round robin among masters. A master's own
+requests are performed in its order. The order of requests from different
+masters to one word is free.
+
+AXI4 port
+---------
+
+The port serves every burst type (FIXED, INCR, WRAP), lengths 1 to 256 and
+sizes 1 to 16 bytes. Beat addresses follow the AXI4 rules; a WRAP burst
+whose length is not 2, 4, 8 or 16 is served as INCR. A read beat returns the
+whole 128-bit word. A write beat writes the bytes whose strobes are high. A
+beat whose address has any of bits 31:15 set makes no access: a read beat
+returns zero data with DECERR, and a write burst with such a beat ends with
+DECERR. Other responses are OKAY; ``axi_awlock`` and ``axi_arlock`` are
+ignored, so no response is EXOKAY.
+
+Reads and writes are independent. Each keeps its own arrival order; the
+order between them is free. Read data of one burst returns in order, and
+bursts return in the order received. A write burst's response is sent once
+every beat of it has been written. A read that starts after a write's B
+response sees that write. A write with only some strobes high reads the
+word and writes it back merged, and no other master writes the bank between
+the two. A beat with no strobe high makes no access.
+
+Control registers
+-----------------
+
+32-bit registers on the AXI4-Lite port, at byte offsets; address bits 1:0
+are ignored. Reads of other offsets return 0 and writes to them are
+ignored; every response is OKAY. Write strobes select the bytes written.
+Counters and the registers marked *clk* run on ``clk``, are reset by
+``rst_n`` and are read through the synchronous path to ``clk_lite``; the
+others run on ``clk_lite`` and are reset by ``rst_lite_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B56_0804
+     - 0x4B56_0000 + LANES * 0x100 + 4
+   * - 0x004
+     - CTRL
+     - RW
+     - 0xF
+     - 3:0 cluster enable. An operation goes only to named clusters that are
+       enabled; one that names none of them is taken and dropped.
+   * - 0x008
+     - STATUS
+     - RO, clk
+     - 0
+     - 3:0 cluster k busy or pending; 4 an operation waits in the
+       dispatcher; 5 the AXI4 port has a burst in progress
+   * - 0x00C
+     - ERROR
+     - W1C, clk
+     - 0
+     - 3:0 cluster k reported an enable-stack error; 4 an AXI4 DECERR was sent
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 2:0 enables for IRQ_STATUS bits
+   * - 0x014
+     - IRQ_STATUS
+     - W1C, clk
+     - 0
+     - 0 STATUS 5:0 fell to all zero; 1 an ERROR bit was set; 2 DECERR sent
+   * - 0x018
+     - COUNT_CLEAR
+     - WO
+     -
+     - writing 1 to bit 0 clears every counter
+   * - 0x020
+     - COUNT_OPS
+     - RO, clk
+     - 0
+     - operations taken from the link
+   * - 0x024
+     - COUNT_BUSY
+     - RO, clk
+     - 0
+     - cycles with any STATUS 3:0 bit high
+   * - 0x028
+     - COUNT_AXI_READ
+     - RO, clk
+     - 0
+     - read beats sent on R
+   * - 0x02C
+     - COUNT_AXI_WRITE
+     - RO, clk
+     - 0
+     - write beats taken on W
+   * - 0x030
+     - COUNT_SMEM
+     - RO, clk
+     - 0
+     - cluster shared-memory requests granted
+
+``lite_irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is high in
+both. A cluster's pending flag is set when an operation is delivered to it
+and cleared once the cluster has reported busy and then idle, so STATUS
+never shows a cluster idle while an operation to it is in flight. Counters
+are 32 bits and wrap. An event in the cycle of a counter clear is not
+counted. A W1C write clears only bits whose event does not recur in the
+same cycle.
+
+The AXI4-Lite port handles one write and one read at a time. A write is
+performed when both its address and data have been taken, and its response
+follows.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted
+     - Effect
+   * - ``rst_n`` alone
+     - ``op_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready``
+       are low and ``axi_bvalid`` and ``axi_rvalid`` are low. Operations
+       and bursts in flight are dropped, the clusters and the dispatcher
+       return to their reset state, and the counters, STATUS, ERROR and
+       IRQ_STATUS read their reset values. ``clk_lite``, ``lite_phase``
+       and the AXI4-Lite port keep running, and CTRL and IRQ_ENABLE keep
+       their values. Shared and local memory contents are kept but may be
+       damaged by writes cut short.
+   * - ``rst_lite_n`` alone
+     - ``lite_awready``, ``lite_wready`` and ``lite_arready`` are low and
+       ``lite_bvalid``, ``lite_rvalid`` and ``lite_irq`` are low. A Lite
+       transaction in flight is dropped. CTRL and IRQ_ENABLE return to
+       their reset values, which the core uses at once. The core keeps
+       running.
+   * - both
+     - everything above; ``clk_lite`` runs at the ``clk`` rate while both
+       are asserted so that the Lite domain resets.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer and a three-stage reset pipeline. A port accepts its first
+transfer no later than 8 cycles of its clock after its reset input rises.
+
+Contention outcomes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - lanes of one operation on one local bank
+     - served one a cycle, lowest lane first; equal store addresses keep
+       the highest lane's data
+   * - block mover and lanes on local banks
+     - lanes first; the mover gets a cycle after at most four waiting
+       cycles; program order holds as in Block moves
+   * - five masters on one shared bank
+     - round robin; order among masters free; each master in its own order
+   * - AXI4 read and write on one address
+     - order free unless the read starts after the write's response
+   * - partial-strobe AXI4 write and a cluster write on one word
+     - atomic: the merged write is performed as if alone
+   * - Lite access during ``rst_n``
+     - served; core registers read reset values; CTRL writes take effect
+   * - counter clear and a counted event in one cycle
+     - the clear wins
