@@ -447,10 +447,11 @@ An operation in R waits, with a bubble sent into E1, while:
 * an ENABLE or LOOP operation is in E1.
 
 Sources are A, B and C for ALU; A and B for MAC and PUSH; A for indexed
-loads; B, and A if indexed, for stores. A dependent ALU operation therefore
-issues two cycles after its producer, and a load's consumer four cycles
-after the load (load-to-use latency 4). A MAC followed by MAC or ACCRD needs
-no wait, because the accumulate is done in one cycle in E3.
+loads; B, and A if indexed, for stores. Counted from R, a dependent ALU
+operation therefore follows its producer by three cycles (two bubbles), and
+a load's consumer follows the load by four (load-to-use latency 4, three
+bubbles). A MAC followed by MAC or ACCRD needs no wait, because the
+accumulate is done in one cycle in E3.
 
 Memory operations are served in E2. Each bank grants one lane a cycle,
 lowest lane first; while lanes remain, stages I to E2 hold and E3 gets a

@@ -1,0 +1,183 @@
+Plan review
+===========
+
+The Design plan was reviewed against the specification before design work
+began. The review worked concrete cases through the plan step by step,
+recomputed its budgets and kept only the faults that it could show with a
+failing case. Cases 1 to 12 are the review's findings. Cases 13 to 15 come
+from a second reading of the plan. Every fix is now in the Design plan or in
+the Interface specification.
+
+None of the runs named below exists yet at this revision, so each is marked
+planned. A run keeps the name given here when it is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - A load writes back in W in the same cycle as the next, independent
+       ALU operation writes back in E3, and the register file has one write
+       port.
+     - high
+     - W is the only register-file write stage for every class, with bypass
+       from E3 and W to R.
+     - ``+test=memory`` and ``+test=mac``, back-to-back load, ALU and
+       accumulator read-out to different and equal registers (planned)
+   * - 2
+     - A store to local words 0 to 7 is followed by a block move of words 0
+       to 31 to shared memory. The mover starts before the store reaches E2
+       and sends the old words. The mirror case returns new data to an older
+       load.
+     - high
+     - The move starts when its operation reaches E2. A younger memory
+       operation waits only if one of its addresses is in the move's range,
+       compared in E1. The mover gets a bank cycle after at most four
+       waiting cycles.
+     - ``model/murphi/cluster_e2.m`` (planned), ``+test=move`` with store,
+       move and load on overlapping and disjoint ranges (planned)
+   * - 3
+     - An 8-lane unit-stride load grants lanes 0 to 3 in cycle c. Their
+       words are on the macro outputs in c+1 while the stall holds the
+       lanes, and lanes 4 to 7 read the same banks at the end of c+1, so
+       lanes 0 to 3 lose their data.
+     - high
+     - Each lane has a return register, written in the cycle after its own
+       grant and outside the stall gate. The stall holds I to E2 and sends a
+       bubble into E3.
+     - ``model/murphi/cluster_e2.m`` (planned), ``+test=memory`` with
+       unit-stride, all-lanes-one-bank gather and back-to-back loads
+       (planned)
+   * - 4
+     - With both resets asserted, the divider's toggle is held and its gate
+       is shut. ``clk_lite`` never ticks, the Lite domain's synchronous
+       resets never act, and the Lite outputs and control registers are
+       unknown after reset.
+     - high
+     - While the toggle is in reset, the gate is held open and ``clk_lite``
+       runs at the ``clk`` rate. Every clock gate's enable is forced on
+       while its domain's reset is asserted.
+     - four-state simulation, no control output unknown after reset
+       (planned), ``+test=reset_both`` with both resets released together
+       (planned)
+   * - 5
+     - The clusters block M1 to M6 and M7 runs north to south, so all east
+       to west top wiring stays in a 106 um spine, 84 um of it over banks
+       that block M1 to M4. About 1,490 wires must cross the bank row
+       against about 1,600 to 1,900 usable tracks, before local wiring and
+       hold buffers.
+     - high
+     - The spine height is set by its wiring, at about 146 um, with the
+       banks in one row that leaves two free bands. The die grows to match.
+     - spine global route with the crossbar and operation buses, overflow
+       reported, before the die is frozen (planned)
+   * - 6
+     - A DMA posts AW for its destination and then AR for its source, and
+       its W data is that read's R data. Serving the channels in arrival
+       order waits for W forever. A 64-beat INCR burst is beyond a 16-beat
+       limit.
+     - medium
+     - Independent read and write paths, each in its own order. A write
+       enters the crossbar only with its W beat. Every burst type and every
+       8-bit length is served.
+     - ``+test=axi`` with AW before AR, W after R, and 256-beat bursts
+       (planned)
+   * - 7
+     - An AXI4 write with strobe 0x000F reads word W, a cluster writes all
+       of W, and the merged AXI4 write then lands and undoes the cluster's
+       bytes 4 to 15, which matches no order.
+     - medium
+     - The bank is locked to the AXI4 port from the read's grant to the
+       write's grant.
+     - ``model/murphi/smem_messages.m`` (planned), ``+test=axi`` with
+       partial-strobe writes racing a block move to the same word (planned)
+   * - 8
+     - A ``clk_lite`` register sees a ``clk`` event only in cycles where
+       ``lite_phase`` is 1, so counters read half the count and one-cycle
+       events are lost half the time.
+     - medium
+     - Events are counted and captured on ``clk`` and read over the
+       synchronous path to ``clk_lite``.
+     - ``+test=lite``, counters and interrupt status against known event
+       counts (planned)
+   * - 9
+     - A status poll issued with a block move samples the cluster's busy
+       before the operation has crossed the registered boundaries and reads
+       idle, and a second cluster then reads stale shared data.
+     - medium
+     - A pending flag per cluster at the top, set at delivery and cleared
+       after busy and then idle. Shared-memory writes are acknowledged, and
+       a cluster is idle only when every write has been acknowledged.
+     - ``+test=move`` with a move out, a poll and a move in by another
+       cluster, comparing data (planned)
+   * - 10
+     - ``lite_phase`` in the ``rst_n`` domain is held during a core reset
+       while the Lite port runs, and a self-toggling copy can come out of
+       reset inverted against ``clk_lite``.
+     - medium
+     - ``lite_phase`` comes from the divider's toggle and is reset only
+       with it.
+     - ``+test=reset_core`` with ``rst_n`` alone during Lite traffic,
+       checking ``lite_phase`` against the ``clk_lite`` edges (planned)
+   * - 11
+     - Budgeted at 45% of the ``clk_lite`` period, ``lite_phase`` would
+       leave about 60 ps inside for a register on ``clk``.
+     - medium
+     - ``lite_phase``'s output delay is on ``clk``, so its budget is 45% of
+       the ``clk`` period.
+     - sign-off timing of ``lite_phase`` in func at both corners (planned)
+   * - 12
+     - Register files, accumulators, queue, operands and MAC partial
+       products alone reach about 9,200 flops at 8 lanes, and the rest
+       brings about 12,000, which grows the outline and the clock tree.
+     - medium
+     - Narrow queue entries and compressed MAC products. The outline and
+       the tree are sized from the first synthesized count.
+     - first-synthesis flop count per unit, recorded in runs/ (planned),
+       and the cluster's clock insertion in sign-off timing (planned)
+   * - 13
+     - With no interlock, ``ADD r3`` followed directly by an ALU operation
+       that reads r3 reads the old r3 in R while the ADD is in E1, because
+       bypass exists only from E3 and W. An operation that follows a PUSH
+       reads the old enable in R while the PUSH is in E1.
+     - high
+     - R interlocks on register and enable hazards and sends a bubble into
+       E1, as in the Interface specification, section Cluster pipeline.
+     - ``+test=alu`` with dependent back-to-back operations,
+       ``+test=enable`` with operations right after PUSH, ELSE, POP and
+       SETLEN, ``+test=memory`` with load-use (planned)
+   * - 14
+     - The rotator follows the adder, so ``ADD`` with a shift (A + (B << 4))
+       cannot be done in one pass and shift-and-add takes two operations,
+       against the specification's ALU.
+     - high
+     - The ALU rotates and masks the B operand in E1 and adds in E2, so
+       shift-and-add, EXTRACT and INSERT each take one pass.
+     - ``+test=alu`` with ADD and SUB at every shift, EXTRACT and INSERT
+       (planned)
+   * - 15
+     - The top's IR analysis states no current for the four clusters. It
+       would carry only the spine's cells and the eight 5.0 mW banks, and
+       could report the top's 2.0% share met while the clusters' current
+       through the M8 and M9 mesh exceeds it.
+     - medium
+     - Each cluster's power from the sustained workload is applied at its
+       M6 supply pins in the top's analysis, for revision A and revision B.
+     - ``+test=workload`` for the activity, then the top's IR analysis in
+       the first full sign-off pass, both revisions (planned)
+
+The review also renamed the AXI4-Lite reset ``rst_lite_n``, so that the
+budgets for the ``lite_*`` ports cover only the interface itself.
+
+The review recomputed the following and found them sound: the address maps
+and widths at each interface, 16 MACs per cycle at one operation per cycle,
+four bank accesses per cycle, load-to-use within 5 cycles, the stall and
+accumulate loops against the period, the clock insertion split between the
+top and the cluster, the pin counts on every edge, the port budgets with
+registered ports, the setup slack that revision A must leave for revision B
+and the IR-drop split.

@@ -1,0 +1,299 @@
+Integration notes
+=================
+
+Kalimba-VPU is delivered as one hardened top level, ``kvpu_top``, that
+contains four instances of the hardened cluster ``kvpu_cluster``. It is
+delivered in two revisions. Revision A has the AXI4 system port on the north
+edge, and revision B, made by ECO from revision A, has it on the west edge
+next to the SoC's DMA fabric. The two revisions are otherwise the same, and
+the cluster views serve both. The behaviour of every port is defined in the
+Interface specification, and the floorplan, clocking and budgets in the
+Design plan.
+
+Clock and reset
+---------------
+
+``clk`` comes from the SoC's clock tree. The subsystem's own insertion from
+the ``clk`` pin to any register is at most 650 ps, and the timing views give
+the measured latency for balancing with the ISP. ``clk_lite`` is made inside
+the subsystem and is never seen at a port.
+
+``rst_n`` and ``rst_lite_n`` are active low. The SoC may assert either of
+them at any time, asynchronously to ``clk``, and may release it at any time,
+because the release is synchronized inside. The SoC needs no reset
+synchronizer of its own. ``clk`` must run while a reset is asserted. Every
+register of a domain is in reset from the fourth edge of that domain's clock
+after the assertion, and ``clk_lite`` runs at half the ``clk`` rate while
+``rst_lite_n`` alone is asserted. A reset must therefore be held low for at
+least 8 cycles of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Hookup
+   * - Power-on
+     - Assert both resets with ``clk`` running, and release them in either
+       order.
+   * - Core reset alone
+     - Assert ``rst_n``. The AXI4-Lite port stays usable, so the SoC can
+       read status during the reset.
+   * - Control-register reset alone
+     - Assert ``rst_lite_n``. The core keeps running with the reset values
+       of the control registers.
+   * - Scan test
+     - Hold both resets high.
+
+``lite_phase`` is how the SoC's AXI4-Lite master keeps step with
+``clk_lite``. The master runs on ``clk`` and samples and drives the
+AXI4-Lite signals only at a rising edge of ``clk`` that ends a cycle in
+which ``lite_phase`` is high. Those edges are the rising edges of
+``clk_lite``. ``lite_phase`` is a registered output on ``clk`` and is
+constrained on ``clk`` in both the subsystem and the SoC. A path between
+the master and a Lite port register spans two ``clk`` periods, from one
+marked edge to the next. The SoC's constraints may time these paths as
+two-cycle paths on ``clk``, giving this enable as the reason, and the
+master's own share must stay within the AXI4-Lite budget of the Design plan.
+``lite_phase`` keeps toggling during a reset of either domain alone,
+and stops only while both resets are asserted.
+
+AXI4 system port pins
+---------------------
+
+Both revisions use the pin order below, which is the DMA fabric's pin order.
+The pins are grouped by channel in the order AW, W, B, AR and R. Within a
+channel the handshake pair comes first, valid and then ready, followed by the
+payload in the order of the Interface specification's port table. Every bus
+runs LSB first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Port
+     - Bits
+   * - 0 to 1
+     - ``axi_awvalid``, ``axi_awready``
+     - 1, 1
+   * - 2 to 5
+     - ``axi_awid``
+     - 0 to 3
+   * - 6 to 37
+     - ``axi_awaddr``
+     - 0 to 31
+   * - 38 to 45
+     - ``axi_awlen``
+     - 0 to 7
+   * - 46 to 48
+     - ``axi_awsize``
+     - 0 to 2
+   * - 49 to 50
+     - ``axi_awburst``
+     - 0 to 1
+   * - 51
+     - ``axi_awlock``
+     - 1
+   * - 52 to 55
+     - ``axi_awcache``
+     - 0 to 3
+   * - 56 to 58
+     - ``axi_awprot``
+     - 0 to 2
+   * - 59 to 60
+     - ``axi_wvalid``, ``axi_wready``
+     - 1, 1
+   * - 61 to 188
+     - ``axi_wdata``
+     - 0 to 127
+   * - 189 to 204
+     - ``axi_wstrb``
+     - 0 to 15
+   * - 205
+     - ``axi_wlast``
+     - 1
+   * - 206 to 207
+     - ``axi_bvalid``, ``axi_bready``
+     - 1, 1
+   * - 208 to 211
+     - ``axi_bid``
+     - 0 to 3
+   * - 212 to 213
+     - ``axi_bresp``
+     - 0 to 1
+   * - 214 to 215
+     - ``axi_arvalid``, ``axi_arready``
+     - 1, 1
+   * - 216 to 219
+     - ``axi_arid``
+     - 0 to 3
+   * - 220 to 251
+     - ``axi_araddr``
+     - 0 to 31
+   * - 252 to 259
+     - ``axi_arlen``
+     - 0 to 7
+   * - 260 to 262
+     - ``axi_arsize``
+     - 0 to 2
+   * - 263 to 264
+     - ``axi_arburst``
+     - 0 to 1
+   * - 265
+     - ``axi_arlock``
+     - 1
+   * - 266 to 269
+     - ``axi_arcache``
+     - 0 to 3
+   * - 270 to 272
+     - ``axi_arprot``
+     - 0 to 2
+   * - 273 to 274
+     - ``axi_rvalid``, ``axi_rready``
+     - 1, 1
+   * - 275 to 278
+     - ``axi_rid``
+     - 0 to 3
+   * - 279 to 406
+     - ``axi_rdata``
+     - 0 to 127
+   * - 407 to 408
+     - ``axi_rresp``
+     - 0 to 1
+   * - 409
+     - ``axi_rlast``
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Edge
+     - Position 0
+     - Layer
+     - Pitch
+     - Span
+   * - A
+     - north, over ``u_cluster0``
+     - west end
+     - M7
+     - 0.384 um (six tracks)
+     - 157.1 um, centred on ``u_cluster0``
+   * - B
+     - west, on the spine
+     - south end
+     - M4
+     - 0.336 um (seven tracks)
+     - 137.4 um, centred on the spine
+
+The revision B pins fit the 146 um spine with about 4 um to spare at each
+end. The exact coordinates of every pin are in the abstract of each
+revision.
+
+Power and bumps
+---------------
+
+The supply nets are ``VDD`` and ``VSS``, at 0.63 V at the slow corner. The
+subsystem is fed from bumps over its M9 mesh, and its static IR analysis
+assumes the bump array below. The SoC's bump map must give the subsystem at
+least this density of each rail, or the top's analysis must be run again on
+the real map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pitch
+     - 40 um in x and in y
+   * - Pad
+     - 16 by 16 um, over M9
+   * - Array
+     - centred on the die, with every column and row whose pad fits inside
+       the die
+   * - Rails
+     - ``VDD`` and ``VSS`` alternate along every row and every column, with
+       ``VDD`` at the south-west corner
+   * - At the die estimate (363.8 by 367.4 um)
+     - 9 columns at x = 21.9 + 40 i, 9 rows at y = 23.7 + 40 j, ``VDD``
+       where i + j is even (41 ``VDD``, 40 ``VSS``)
+
+Because the rails alternate in both directions, every pad column holds both
+nets. The top grid must therefore place at least one M9 strap of each net
+under every pad, so that each bump lands on a strap of its own net. With
+M9 straps 1.6 um wide this holds wherever the array falls if the straps of
+each net repeat at most every 14.4 um (the pad width less one strap). The
+IR analysis feeds each net at its bumps, taking each bump as the point of
+that strap nearest the pad's centre.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value in scan test
+   * - ``test_mode``
+     - 1 for the whole test. Every clock gate passes its clock and the
+       divider passes every ``clk`` edge, so ``clk_lite`` equals ``clk``.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight chains
+   * - ``clk``
+     - 100 MHz while shifting
+
+Chain k runs from ``scan_in[k]`` through the top's flops of chain k, then
+through chain k of ``u_cluster0``, ``u_cluster1``, ``u_cluster2`` and
+``u_cluster3`` in that order, to ``scan_out[k]``. The stages of each reset
+synchronizer are outside the chains. At the plan's estimate of 9,000 flops a
+cluster, each chain holds more than 4,500 flops, and one load at 100 MHz
+takes more than 45 us. The real chain lengths come from scan insertion.
+Only the functional and shift modes are timed, so capture is applied at the
+shift rate.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. The cluster views are
+the same for both revisions, because the ECO does not touch the clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``kvpu_cluster``
+     - ``kvpu_top`` revision A
+     - ``kvpu_top`` revision B
+   * - GDS
+     - yes
+     - yes, with the cluster GDS merged
+     - yes, with the cluster GDS merged
+   * - LEF abstract
+     - yes
+     - yes
+     - yes
+   * - Liberty timing model, slow and fast corners
+     - yes
+     - yes
+     - yes
+   * - Verilog netlist
+     - yes
+     - yes
+     - yes, from the ECO
+   * - SPEF, each corner
+     - yes
+     - yes
+     - yes
+   * - SDC, func and shift
+     - yes
+     - yes
+     - yes, with the tighter revision B budgets
+   * - ECO scripts
+     -
+     -
+     - yes
+
+The ASAP7 SRAM models have no layout, so the SRAM macros are empty cells in
+every GDS. The views rest on the typical-only SRAM models, and every timing
+and power figure that depends on them is an estimate.

@@ -1,0 +1,36 @@
+include = "signoff/kvpu_cluster.limits.toml"
+design = "designs/kvpu_cluster.json"
+patience = 3
+
+[files]
+synth = "build/kvpu_cluster/synth/synth.v"
+def = "build/kvpu_cluster/final/kvpu_cluster.def"
+gds = "build/kvpu_cluster/final/kvpu_cluster.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvpu_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvpu_cluster_shift.sdc"]
+
+# cluster port budgets: half the period outside, half inside
+[[timing.port]]
+name = ["op_*", "smem_*", "status_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"

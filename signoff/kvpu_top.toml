@@ -1,0 +1,39 @@
+include = "signoff/kvpu_top.limits.toml"
+design = "designs/kvpu_top.json"
+patience = 4
+
+[files]
+synth = "build/kvpu_top/synth/synth.v"
+def = "build/kvpu_top/final/kvpu_top.def"
+gds = "build/kvpu_top/final/kvpu_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvpu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvpu_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "kvpu_cluster"
+lef = "build/kvpu_cluster/final/kvpu_cluster.lef"
+gds = "build/kvpu_cluster/final/kvpu_cluster.gds"
+lib = { slow = "build/kvpu_cluster/final/kvpu_cluster_slow.lib", typical = "build/kvpu_cluster/final/kvpu_cluster_typical.lib", fast = "build/kvpu_cluster/final/kvpu_cluster_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL passes the chains through the clusters only"
+
+[power]
+workload = "test=workload"
