@@ -17,10 +17,23 @@ sdc = ["constraints/kvpu_cluster_shift.sdc"]
 
 # cluster port budgets: half the period outside, half inside
 [[timing.port]]
-name = ["op_*", "smem_*", "status_*"]
+name = ["op_*", "smem_*", "status_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# scan ports in shift: the same half-period split
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -15,6 +15,25 @@ sdc = ["constraints/kvpu_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/kvpu_top_shift.sdc"]
 
+# scan ports carry the system ports' budget in func, and shift in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -1,0 +1,33 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+# shifting: test_mode holds every clock gate open and scan_en selects the scan input of every flop
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the local-bank macros have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# every port but the mode pins, half the period on each side
+set outside [at_mean_arrival clk]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode}]]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
