@@ -298,8 +298,9 @@ MAC (class 1)
 -------------
 
 The MAC works in wide mode when type A size is 16 or 32 and in narrow mode
-when it is 8. Elements of A take type A's signedness and elements of B take
-type B's. Wide mode views the accumulator as two signed 40-bit fields, acc0
+when it is 8. In wide mode the elements are the two 16-bit halves, whatever
+the size of type A. Type B's size is not used. Elements of A take type A's
+signedness and elements of B take type B's. Wide mode views the accumulator as two signed 40-bit fields, acc0
 in bits 39:0 and acc1 in bits 79:40, and every wide write clears bits 95:80.
 Narrow mode views it as four signed 24-bit fields, acc k in bits
 24k+23:24k. Products are ``p k = A k * B k`` (two in wide mode, four in
@@ -372,7 +373,7 @@ A cluster's local memory holds 2048 32-bit words at word addresses 0 to
      - ``scalar + A``, A being the lane's own ra
    * - 2
      - indexed with lane index
-     - ``((scalar + A) << L) | i``, L = log2(LANES)
+     - ``((scalar + A) << L) | i``, L = log2(LANES) rounded up
 
 A load writes the word to rd. A store writes rb to the word. Where lanes of
 one store write the same word, the word ends with the value of the highest
@@ -446,8 +447,12 @@ An operation in R waits, with a bubble sent into E1, while:
 * a load or accumulator read-out in E3 writes one of its source registers;
 * an ENABLE or LOOP operation is in E1.
 
-Sources are A, B and C for ALU; A and B for MAC and PUSH; A for indexed
-loads; B, and A if indexed, for stores. Counted from R, a dependent ALU
+Sources are A, B and C for ALU operations other than MOVS, which has
+none; A and B for MAC and PUSH; A for indexed loads; B, and A if indexed,
+for stores. ENABLE and LOOP operations act in their first E1 cycle, so a
+stall that holds E1 does not repeat them. A no-operation (an unused class or
+function code) is dropped as it enters the queue and takes no pipeline
+slot. Counted from R, a dependent ALU
 operation therefore follows its producer by three cycles (two bubbles), and
 a load's consumer follows the load by four (load-to-use latency 4, three
 bubbles). A MAC followed by MAC or ACCRD needs no wait, because the
@@ -455,8 +460,21 @@ accumulate is done in one cycle in E3.
 
 Memory operations are served in E2. Each bank grants one lane a cycle,
 lowest lane first; while lanes remain, stages I to E2 hold and E3 gets a
-bubble. An 8-lane unit-stride access takes two cycles. Each lane's loaded
-word is kept in its return register from the cycle after its own grant.
+bubble. A unit-stride access of 5 to 8 lanes takes two cycles. Each lane's
+loaded word is kept in its return register from the cycle after its own
+grant.
+
+A block move's beat uses all four banks in one cycle, in which no lane is
+granted. The lanes have priority, and the mover takes its cycle after at
+most four waiting cycles. A move starts when its operation is in E2 and the
+mover is idle; a second move waits in E2, holding stages I to E2, until the
+first completes. The local addresses of a younger load or store are
+compared in E1 with the whole row range of the move in E2, or else of the
+running move (rows R to R+n-1, modulo 512). If any lane's address falls in
+it, the operation waits in E2 until the move completes (for a move to shared
+memory, until its last acknowledgement). A move to shared memory sends at
+most one beat every two cycles, and a move from shared memory keeps at most
+four reads in flight.
 
 Cluster ports
 -------------
@@ -502,7 +520,12 @@ cycle in which valid is high. The sender may raise valid in cycle t+1 only
 if ready was high in cycle t, so both signals come straight from registers
 at both ends. Responses come back in the order of the requests.
 ``status_busy`` is low only when the queue and pipeline are empty, no block
-move runs and every shared-memory write has been acknowledged.
+move runs and every shared-memory write has been acknowledged. It rises 2
+cycles after the cluster takes an operation, and no later than 4, because the top's
+pending flag ignores busy for 6 cycles after each delivery. The top keeps a
+six-entry operation queue at each cluster's pins and sends on credits for
+it. Bits 127:95 of ``op_data`` reach the cluster as zero. A write
+acknowledgement carries no defined data.
 
 Shared memory
 -------------
@@ -534,7 +557,10 @@ bursts return in the order received. A write burst's response is sent once
 every beat of it has been written. A read that starts after a write's B
 response sees that write. A write with only some strobes high reads the
 word and writes it back merged, and no other master writes the bank between
-the two. A beat with no strobe high makes no access.
+the two. It waits until the earlier beats of its burst have been written. A
+beat with no strobe high makes no access. ``axi_wlast`` is not used: the
+beats of a burst are counted from AWLEN. A burst runs on across 4 KB
+boundaries.
 
 Control registers
 -----------------
@@ -557,7 +583,7 @@ others run on ``clk_lite`` and are reset by ``rst_lite_n``.
    * - 0x000
      - ID
      - RO
-     - 0x4B56_0804
+     - 0x4B56_0504
      - 0x4B56_0000 + LANES * 0x100 + 4
    * - 0x004
      - CTRL
@@ -625,9 +651,20 @@ are 32 bits and wrap. An event in the cycle of a counter clear is not
 counted. A W1C write clears only bits whose event does not recur in the
 same cycle.
 
-The AXI4-Lite port handles one write and one read at a time. A write is
+The AXI4-Lite port handles one write and one read at a time, and takes at
+most one transfer on each channel in two ``clk_lite`` cycles. A write is
 performed when both its address and data have been taken, and its response
-follows.
+follows. A write to a register on ``clk`` takes effect in the ``clk`` cycle
+in which ``lite_phase`` is high.
+
+ERROR bits 3:0 are set when a cluster's ``status_error`` rises, so a W1C
+write clears them while the cluster's own flag stays set (an ENABLE CLEAR
+operation clears that flag). ERROR bit 4 and IRQ_STATUS bit 2 are set when a
+DECERR response is handed over on R or B. IRQ_STATUS bit 0 is set when
+STATUS bits 5:0 go from non-zero to all zero, and bit 1 when any ERROR bit
+is newly set. STATUS bit 4 is high while an operation waits in the link
+buffer and bit 5 while any AXI4 address is queued or a burst is active or
+its R or B response is pending.
 
 Resets
 ------
@@ -657,8 +694,10 @@ Resets
        are asserted so that the Lite domain resets.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer and a three-stage reset pipeline. A port accepts its first
-transfer no later than 8 cycles of its clock after its reset input rises.
+synchronizer and a three-stage reset pipeline. Ready and valid outputs go
+low within 3 cycles of the reset input falling, in the same cycle as the
+logic behind them enters reset. A port accepts its first transfer no later
+than 8 cycles of its clock after its reset input rises.
 
 Contention outcomes
 -------------------

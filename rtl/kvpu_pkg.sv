@@ -1,7 +1,7 @@
 package kvpu_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 5;
   localparam int LANE_BITS = (LANES > 4) ? 3 : 2;
   localparam int CLUSTERS = 4;
   localparam int QUEUE_DEPTH = 8;
@@ -16,6 +16,8 @@ package kvpu_pkg;
   localparam int SHARED_BANKS = 8;
   localparam int SHARED_WORD_BITS = 11;
   localparam int SHARED_ROW_BITS = 8;
+  localparam int SHARED_REQUEST_SLOTS = 2;
+  localparam int SHARED_RESPONSE_SLOTS = 4;
 
   // operation fields
   localparam int OP_MASK_LSB = 0;
