@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 25.5 [get_clocks clk]
 # rising edge of clk and falls with the next falling edge: edges 1, 2 and 5 of clk. The clock is
 # made on the gate's output pin because that pin is where the divided clock first exists.
 set divider_gate [get_pins -hierarchical -filter "full_name =~ *clock_div*GCLK" *GCLK]
-create_generated_clock -name clk_lite -source [get_ports clk] -edges {1 2 5} -combinational $divider_gate
+create_generated_clock -name clk_lite -source [get_ports clk] -edges {1 2 5} $divider_gate
 set_clock_uncertainty -setup 50.9 [get_clocks clk_lite]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_lite}]
 
