@@ -9,7 +9,7 @@ module kvpu_alu
   input  logic [31:0] operand_b,
   input  logic [31:0] operand_c,
   input  logic        pass,
-  input  logic [4:0]  amount,
+  input  logic [1:0][4:0] amount,
   input  logic [3:0]  func,
   input  logic [2:0]  type_out,
   input  logic        saturate,
@@ -62,13 +62,17 @@ module kvpu_alu
     end
   end
 
-  // the rotate amount comes decoded from R
+  // the rotate amount comes decoded from R, one copy for each half of the word
   always_comb begin
     logic [31:0] stage;
+    logic [31:0] turned;
     stage = operand_b;
     for (int level = 0; level < 5; level++) begin
-      if (amount[level]) begin
-        stage = (stage << (1 << level)) | (stage >> (32 - (1 << level)));
+      turned = (stage << (1 << level)) | (stage >> (32 - (1 << level)));
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (amount[bit_index / 16][level]) begin
+          stage[bit_index] = turned[bit_index];
+        end
       end
     end
     rotated = stage;
@@ -104,97 +108,192 @@ module kvpu_alu
   assign e1_subtract = (e1_func == ALU_SUB) | (e1_func == ALU_MIN) | (e1_func == ALU_MAX) | (e1_func == ALU_ABSDIFF);
   assign e1_c = (e1_func == ALU_INSERT) ? keep : operand_c;
 
+  // carry-save form of the element sums in E1
+  logic [31:0] e1_y;
+  logic [31:0] e1_z;
+  logic [31:0] e1_sum;
+  logic [31:0] e1_majority;
+  logic [31:0] e1_carry;
+  logic [1:0]  e1_size;
+  logic        e1_signed;
+  logic        e1_add_c;
+  logic [2:0]  e1_propagate;
+  logic [3:0]  e1_element_top;
+  logic [3:0][3:0] e1_extension;
+
+  assign e1_y = e1_subtract ? ~e1_b : e1_b;
+  assign e1_add_c = (e1_func == ALU_ADD3);
+  assign e1_z = e1_add_c ? e1_c : '0;
+  assign e1_sum = operand_a ^ e1_y ^ e1_z;
+  assign e1_majority = (operand_a & e1_y) | (operand_a & e1_z) | (e1_y & e1_z);
+  assign e1_size = (func == ALU_MOVS) ? SIZE_32 : type_out[1:0];
+  assign e1_signed = type_out[2];
+
+  // gaps that pass the carry on, by element size
+  always_comb begin
+    case (e1_size)
+      SIZE_16: e1_propagate = 3'b101;
+      SIZE_8: e1_propagate = 3'b000;
+      default: e1_propagate = 3'b111;
+    endcase
+    e1_element_top = {1'b1, ~e1_propagate};
+  end
+
+  // carry into each element from the subtract
+  always_comb begin
+    e1_carry = {e1_majority[30:0], e1_subtract};
+    for (int slot = 0; slot < 3; slot++) begin
+      if (!e1_propagate[slot]) begin
+        e1_carry[8*slot+8] = e1_subtract;
+      end
+    end
+  end
+
+  // top carry and sign extensions of an element ending in each byte
+  for (genvar slot = 0; slot < 4; slot++) begin : g_extension
+    localparam int TOP = 8*slot + 7;
+
+    assign e1_extension[slot] = {
+      e1_majority[TOP],
+      e1_signed & operand_a[TOP],
+      e1_subtract ^ (e1_signed & (e1_y[TOP] ^ e1_subtract)),
+      e1_add_c & e1_signed & e1_c[TOP]
+    };
+  end
+
   // E1 to E2 registers
   logic [31:0] e2_a;
   logic [31:0] e2_b;
   logic [31:0] e2_c;
-  logic [3:0]  e2_func;
-  logic        e2_subtract;
-  logic        e2_add_c;
+  logic [31:0] e2_sum;
+  logic [31:0] e2_carry;
+  logic [2:0]  e2_propagate;
+  logic [3:0]  e2_element_top;
+  logic [3:0][3:0] e2_extension;
+  logic [1:0]  e2_size;
+  logic        e2_signed;
+  logic        e2_saturate;
+  logic        e2_min;
+  logic        e2_max;
+  logic        e2_absdiff;
   logic        e2_select_b;
   logic        e2_select_insert;
   logic        e2_select_logic;
-  logic        e2_signed;
-  logic [1:0]  e2_size;
-  logic        e2_saturate;
   logic [7:0]  e2_table;
 
   always_ff @(posedge clk_e2) begin
     e2_a <= operand_a;
-    e2_b <= e1_subtract ? ~e1_b : e1_b;
+    e2_b <= e1_y;
     e2_c <= e1_c;
-    e2_func <= func;
-    e2_subtract <= e1_subtract;
-    e2_add_c <= (e1_func == ALU_ADD3);
+    e2_sum <= e1_sum;
+    e2_carry <= e1_carry;
+    e2_propagate <= e1_propagate;
+    e2_element_top <= e1_element_top;
+    e2_extension <= e1_extension;
+    e2_size <= e1_size;
+    e2_signed <= e1_signed;
+    e2_saturate <= saturate & (func != ALU_MOVS);
+    e2_min <= (func == ALU_MIN);
+    e2_max <= (func == ALU_MAX);
+    e2_absdiff <= (func == ALU_ABSDIFF);
     e2_select_b <= (e1_func == ALU_SHR) | (e1_func == ALU_ROT) | (e1_func == ALU_EXTRACT);
     e2_select_insert <= (e1_func == ALU_INSERT);
     e2_select_logic <= (e1_func == ALU_LOGIC);
-    e2_signed <= type_out[2];
-    e2_size <= (func == ALU_MOVS) ? SIZE_32 : type_out[1:0];
-    e2_saturate <= saturate & (func != ALU_MOVS);
     e2_table <= literal[7:0];
   end
 
   // stores never subtract, so their data leaves E2 as it came
   assign e2_operand_b = e2_b;
 
-  // element arithmetic at each size in E2, with B already inverted for a subtract
-  logic [2:0][31:0] arithmetic;
+  // one carry-propagate add in E2, with a gap bit above each of bytes 0 to 2 that passes the
+  // carry on inside an element and keeps it as the carry out where an element ends
+  logic [35:0] total;
+  logic [35:0] difference;
+  logic [31:0] low;
+  logic [31:0] less_one;
+  logic [3:0]  carry_out;
 
-  for (genvar size = 0; size < 3; size++) begin : g_size
-    localparam int W = 32 >> size;
-    for (genvar element = 0; element < (1 << size); element++) begin : g_element
-      logic [W-1:0] a;
-      logic [W-1:0] b;
-      logic [W-1:0] c;
-      logic [W+2:0] x;
-      logic [W+2:0] y;
-      logic [W+2:0] z;
-      logic [W+2:0] sum;
-      logic [W-1:0] sum_less_one;
-      logic         negative;
-      logic [W-1:0] saturated;
-      logic [W-1:0] value;
+  function automatic logic [34:0] spread(input logic [31:0] word, input logic [2:0] gap);
+    return {word[31:24], gap[2], word[23:16], gap[1], word[15:8], gap[0], word[7:0]};
+  endfunction
 
-      assign a = e2_a[W*element +: W];
-      assign b = e2_b[W*element +: W];
-      assign c = e2_c[W*element +: W];
-      assign x = {{3{e2_signed & a[W-1]}}, a};
-      assign y = {{3{e2_subtract ^ (e2_signed & (b[W-1] ^ e2_subtract))}}, b};
-      assign z = e2_add_c ? {{3{e2_signed & c[W-1]}}, c} : '0;
-      assign sum = x + y + z + (W+3)'(e2_subtract);
-      assign sum_less_one = a + y[W-1:0];
-      assign negative = sum[W+2];
+  assign total = {1'b0, spread(e2_sum, e2_propagate)} + {1'b0, spread(e2_carry, 3'b000)};
+  assign difference = {1'b0, spread(e2_a, e2_propagate)} + {1'b0, spread(e2_b, 3'b000)};
+  assign low = {total[34:27], total[25:18], total[16:9], total[7:0]};
+  assign less_one = {difference[34:27], difference[25:18], difference[16:9], difference[7:0]};
+  assign carry_out = {total[35], total[26], total[17], total[8]};
 
-      always_comb begin
-        if (e2_signed) begin
-          if (sum[W+2:W-1] == {4{negative}}) begin
-            saturated = sum[W-1:0];
-          end else begin
-            saturated = {negative, {(W-1){~negative}}};
-          end
-        end else begin
-          if (negative) begin
-            saturated = '0;
-          end else if (sum[W+1:W] != 2'b00) begin
-            saturated = '1;
-          end else begin
-            saturated = sum[W-1:0];
-          end
+  // saturation by element
+  logic [3:0] slot_negative;
+  logic [3:0] slot_over;
+
+  // the bits above an element are its carry out plus the top carry less the three sign
+  // extensions, decoded for either carry while the add runs
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic [2:0] above;
+    logic [2:0] above_carry;
+    logic negative;
+    logic zero;
+    logic minus_one;
+    logic msb;
+
+    assign above = 3'(e2_extension[slot][3]) - 3'(e2_extension[slot][2]) - 3'(e2_extension[slot][1]) - 3'(e2_extension[slot][0]);
+    assign above_carry = above + 3'd1;
+    assign negative = carry_out[slot] ? above_carry[2] : above[2];
+    assign zero = carry_out[slot] ? (above_carry == 3'd0) : (above == 3'd0);
+    assign minus_one = carry_out[slot] ? (above_carry == 3'b111) : (above == 3'b111);
+    assign msb = low[8*slot+7];
+    assign slot_negative[slot] = negative;
+    assign slot_over[slot] = e2_signed ? ~((zero & ~msb) | (minus_one & msb)) : ~zero;
+  end
+
+  // each byte takes the result of its element
+  logic [31:0] arithmetic;
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_byte
+    logic       negative;
+    logic       over;
+    logic [7:0] a;
+    logic [7:0] b;
+    logic [7:0] saturated;
+    logic [7:0] value;
+
+    always_comb begin
+      case (e2_size)
+        SIZE_16: begin
+          negative = slot_negative[byte_index | 1];
+          over = slot_over[byte_index | 1];
         end
-      end
-
-      always_comb begin
-        case (e2_func)
-          ALU_MIN: value = negative ? a : ~b;
-          ALU_MAX: value = negative ? ~b : a;
-          ALU_ABSDIFF: value = negative ? ~sum_less_one : sum[W-1:0];
-          default: value = e2_saturate ? saturated : sum[W-1:0];
-        endcase
-      end
-
-      assign arithmetic[size][W*element +: W] = value;
+        SIZE_8: begin
+          negative = slot_negative[byte_index];
+          over = slot_over[byte_index];
+        end
+        default: begin
+          negative = slot_negative[3];
+          over = slot_over[3];
+        end
+      endcase
     end
+
+    assign a = e2_a[8*byte_index +: 8];
+    assign b = e2_b[8*byte_index +: 8];
+    assign saturated = {(e2_signed & e2_element_top[byte_index]) ? negative : ~negative, {7{~negative}}};
+
+    always_comb begin
+      if (e2_min) begin
+        value = negative ? a : ~b;
+      end else if (e2_max) begin
+        value = negative ? ~b : a;
+      end else if (e2_absdiff) begin
+        value = negative ? ~less_one[8*byte_index +: 8] : low[8*byte_index +: 8];
+      end else if (e2_saturate & over) begin
+        value = saturated;
+      end else begin
+        value = low[8*byte_index +: 8];
+      end
+    end
+
+    assign arithmetic[8*byte_index +: 8] = value;
   end
 
   // result select
@@ -215,11 +314,7 @@ module kvpu_alu
     end else if (e2_select_logic) begin
       e2_result = logic_result;
     end else begin
-      case (e2_size)
-        SIZE_16: e2_result = arithmetic[1];
-        SIZE_8: e2_result = arithmetic[2];
-        default: e2_result = arithmetic[0];
-      endcase
+      e2_result = arithmetic;
     end
   end
 

@@ -82,19 +82,19 @@ module kvpu_axi_port
     logic [15:0]  strobe;
   } write_t;
 
-  // next beat address under the AXI4 burst rules
+  // next beat address under the AXI4 burst rules, from the beat size in bytes (step) and
+  // step - 1 (low_mask), both set when the burst starts
   function automatic logic [31:0] next_address(
     input logic [31:0] addr,
-    input logic [2:0]  size,
+    input logic [7:0]  step,
+    input logic [7:0]  low_mask,
     input logic [1:0]  burst,
     input logic [7:0]  wrap_mask
   );
-    logic [31:0] step;
     logic [31:0] aligned;
     logic [31:0] sum;
-    step = 32'd1 << size;
-    aligned = addr & ~(step - 32'd1);
-    sum = aligned + step;
+    aligned = addr & ~{24'd0, low_mask};
+    sum = aligned + {24'd0, step};
     if (burst == BURST_FIXED) begin
       next_address = addr;
     end else if (burst == BURST_WRAP) begin
@@ -141,6 +141,8 @@ module kvpu_axi_port
   logic [1:0] aw_read_pointer;
   logic [2:0] aw_count;
   logic [2:0] aw_count_next;
+  logic       aw_nonempty;
+  logic       aw_pop_counted;
   address_t   aw_head;
 
   always_ff @(posedge clk) begin
@@ -158,7 +160,7 @@ module kvpu_axi_port
   end
 
   assign aw_push = aw_port_valid && aw_ready_seen;
-  assign aw_count_next = aw_count + 3'(aw_push) - 3'(aw_pop);
+  assign aw_count_next = aw_count + 3'(aw_push) - 3'(aw_pop_counted);
   assign aw_head = aw_entries[aw_read_pointer];
 
   always_ff @(posedge clk) begin
@@ -166,6 +168,7 @@ module kvpu_axi_port
       aw_write_pointer <= '0;
       aw_read_pointer <= '0;
       aw_count <= '0;
+      aw_nonempty <= 1'b0;
       axi_awready <= 1'b0;
     end else begin
       if (aw_push) begin
@@ -175,6 +178,7 @@ module kvpu_axi_port
         aw_read_pointer <= aw_read_pointer + 2'd1;
       end
       aw_count <= aw_count_next;
+      aw_nonempty <= aw_count_next != 3'd0;
       axi_awready <= (aw_count_next + 3'(axi_awready)) <= 3'd3;
     end
   end
@@ -197,6 +201,10 @@ module kvpu_axi_port
   logic [2:0] w_count;
   logic [2:0] w_count_next;
   write_t     w_head;
+  logic [3:0] w_entry_empty;
+  logic [3:0] w_entry_full;
+  logic       w_head_empty;
+  logic       w_head_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,6 +223,8 @@ module kvpu_axi_port
   assign w_push = w_port_valid && w_ready_seen;
   assign w_count_next = w_count + 3'(w_push) - 3'(w_pop);
   assign w_head = w_entries[w_read_pointer];
+  assign w_head_empty = w_entry_empty[w_read_pointer];
+  assign w_head_full = w_entry_full[w_read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,6 +247,8 @@ module kvpu_axi_port
   always_ff @(posedge clk) begin
     if (w_push) begin
       w_entries[w_write_pointer] <= w_port_data;
+      w_entry_empty[w_write_pointer] <= (w_port_data.strobe == 16'd0);
+      w_entry_full[w_write_pointer] <= (w_port_data.strobe == 16'hFFFF);
     end
   end
 
@@ -251,6 +263,8 @@ module kvpu_axi_port
   logic [1:0] ar_read_pointer;
   logic [2:0] ar_count;
   logic [2:0] ar_count_next;
+  logic       ar_nonempty;
+  logic       ar_pop_counted;
   address_t   ar_head;
 
   always_ff @(posedge clk) begin
@@ -268,7 +282,7 @@ module kvpu_axi_port
   end
 
   assign ar_push = ar_port_valid && ar_ready_seen;
-  assign ar_count_next = ar_count + 3'(ar_push) - 3'(ar_pop);
+  assign ar_count_next = ar_count + 3'(ar_push) - 3'(ar_pop_counted);
   assign ar_head = ar_entries[ar_read_pointer];
 
   always_ff @(posedge clk) begin
@@ -276,6 +290,7 @@ module kvpu_axi_port
       ar_write_pointer <= '0;
       ar_read_pointer <= '0;
       ar_count <= '0;
+      ar_nonempty <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
       if (ar_push) begin
@@ -285,6 +300,7 @@ module kvpu_axi_port
         ar_read_pointer <= ar_read_pointer + 2'd1;
       end
       ar_count <= ar_count_next;
+      ar_nonempty <= ar_count_next != 3'd0;
       axi_arready <= (ar_count_next + 3'(axi_arready)) <= 3'd3;
     end
   end
@@ -371,7 +387,8 @@ module kvpu_axi_port
   logic        read_active;
   logic [3:0]  read_id;
   logic [31:0] read_addr;
-  logic [2:0]  read_size;
+  logic [7:0]  read_step_bytes;
+  logic [7:0]  read_low_mask;
   logic [1:0]  read_burst;
   logic [7:0]  read_wrap_mask;
   logic [7:0]  read_remaining;
@@ -388,6 +405,7 @@ module kvpu_axi_port
   assign read_step = read_active && !order_full && (read_decerr || read_issue);
   assign read_request_addr = read_addr[14:4];
   assign ar_pop = !read_active && ar_count != 3'd0;
+  assign ar_pop_counted = !read_active && ar_nonempty;
   assign order_push = read_step;
 
   always_ff @(posedge clk) begin
@@ -406,12 +424,13 @@ module kvpu_axi_port
     if (ar_pop) begin
       read_id <= ar_head.id;
       read_addr <= ar_head.addr;
-      read_size <= ar_head.size;
+      read_step_bytes <= 8'd1 << ar_head.size;
+      read_low_mask <= ~(8'hFF << ar_head.size);
       read_burst <= burst_of(ar_head.len, ar_head.burst);
       read_wrap_mask <= wrap_mask_of(ar_head.len, ar_head.size, ar_head.burst);
       read_remaining <= ar_head.len;
     end else if (read_step) begin
-      read_addr <= next_address(read_addr, read_size, read_burst, read_wrap_mask);
+      read_addr <= next_address(read_addr, read_step_bytes, read_low_mask, read_burst, read_wrap_mask);
       read_remaining <= read_remaining - 8'd1;
     end
   end
@@ -538,7 +557,8 @@ module kvpu_axi_port
   write_state_t write_state;
   logic [3:0]   write_id;
   logic [31:0]  write_addr;
-  logic [2:0]   write_size;
+  logic [7:0]   write_step_bytes;
+  logic [7:0]   write_low_mask;
   logic [1:0]   write_burst;
   logic [7:0]   write_wrap_mask;
   logic [7:0]   write_remaining;
@@ -554,10 +574,14 @@ module kvpu_axi_port
 
   assign write_decerr = write_addr[31:15] != '0;
   assign write_last = write_remaining == 8'd0;
-  assign write_full = w_head.strobe == 16'hFFFF;
+  assign write_full = w_head_full;
   assign write_response_done = response_valid && response_tag;
   assign b_load = write_state == WRITE_DRAIN && write_pending == 5'd0 && (!axi_bvalid || axi_bready);
   assign aw_pop = write_state == WRITE_IDLE && aw_count != 3'd0;
+
+  // aw_pop also enables every burst register, so the count and ready take the same pop through
+  // a register copy of their own
+  assign aw_pop_counted = write_state == WRITE_IDLE && aw_nonempty;
 
   // requests of the write path; a partial strobe reads the word with the bank
   // locked, once every earlier write of the path has been answered
@@ -569,7 +593,7 @@ module kvpu_axi_port
     write_request_data = w_head.data;
     write_step = 1'b0;
     if (write_state == WRITE_BEAT && w_count != 3'd0) begin
-      if (write_decerr || w_head.strobe == 16'd0) begin
+      if (write_decerr || w_head_empty) begin
         write_step = 1'b1;
       end else if (write_full) begin
         write_wants = 1'b1;
@@ -635,13 +659,14 @@ module kvpu_axi_port
     if (aw_pop) begin
       write_id <= aw_head.id;
       write_addr <= aw_head.addr;
-      write_size <= aw_head.size;
+      write_step_bytes <= 8'd1 << aw_head.size;
+      write_low_mask <= ~(8'hFF << aw_head.size);
       write_burst <= burst_of(aw_head.len, aw_head.burst);
       write_wrap_mask <= wrap_mask_of(aw_head.len, aw_head.size, aw_head.burst);
       write_remaining <= aw_head.len;
       write_error <= 1'b0;
     end else if (write_step) begin
-      write_addr <= next_address(write_addr, write_size, write_burst, write_wrap_mask);
+      write_addr <= next_address(write_addr, write_step_bytes, write_low_mask, write_burst, write_wrap_mask);
       write_remaining <= write_remaining - 8'd1;
       if (write_decerr) begin
         write_error <= 1'b1;

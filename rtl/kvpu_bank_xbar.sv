@@ -7,7 +7,8 @@ module kvpu_bank_xbar
 
   // memory operation in E1
   input  logic                      e1_memory,
-  input  logic [1:0]                e1_mode,
+  input  logic [LANES-1:0]          e1_strided,
+  input  logic [LANES-1:0]          e1_indexed_lane,
   input  logic [10:0]               e1_scalar,
   input  logic [LANES-1:0][10:0]    lane_offset,
   input  logic [LANES-1:0]          lane_active,
@@ -88,8 +89,11 @@ module kvpu_bank_xbar
 
     assign base = e1_scalar + lane_offset[lane];
 
+    // a strided address comes whole from R
     always_comb begin
-      if (e1_mode == MEM_INDEXED_LANE[1:0]) begin
+      if (e1_strided[lane]) begin
+        address[lane] = lane_offset[lane];
+      end else if (e1_indexed_lane[lane]) begin
         address[lane] = (base << LANE_BITS) | 11'(lane);
       end else begin
         address[lane] = base;

@@ -87,7 +87,7 @@ module kvpu_block_mover
   assign bank_write_data = fifo_head;
   assign bank_want = busy & (bank_left != 10'd0) & (direction_in ? ~fifo_empty : ((fifo_count + 3'(read_pending)) < 3'(FIFO_DEPTH)));
 
-  // requests, with the ready pin gating only the valid register
+  // requests
   always_comb begin
     if (direction_in) begin
       send = busy & (request_left != 10'd0) & (outstanding < 3'(FIFO_DEPTH));
@@ -104,7 +104,9 @@ module kvpu_block_mover
     end else begin
       smem_req_valid <= send & smem_req_ready;
     end
-    if (send & smem_req_ready) begin
+    // load the request whenever one is due, so the ready pin drives only the valid register and
+    // the counters. valid rises only after a load with ready high.
+    if (send) begin
       smem_req_write <= ~direction_in;
       smem_req_addr <= request_address;
       smem_req_data <= fifo_head;

@@ -82,7 +82,8 @@ module kvpu_cluster
   logic             e3_valid;
   logic             w_valid;
   logic             e1_memory;
-  logic [1:0]       e1_mode;
+  logic [LANES-1:0] e1_strided;
+  logic [LANES-1:0] e1_indexed_lane;
   logic [10:0]      e1_scalar;
   logic             e2_memory;
   logic             e2_store;
@@ -133,7 +134,8 @@ module kvpu_cluster
     .e3_valid(e3_valid),
     .w_valid(w_valid),
     .e1_memory(e1_memory),
-    .e1_mode(e1_mode),
+    .e1_strided(e1_strided),
+    .e1_indexed_lane(e1_indexed_lane),
     .e1_scalar(e1_scalar),
     .e2_memory(e2_memory),
     .e2_store(e2_store),
@@ -216,7 +218,8 @@ module kvpu_cluster
     .reset(reset_xbar),
     .test_mode(test_mode),
     .e1_memory(e1_memory),
-    .e1_mode(e1_mode),
+    .e1_strided(e1_strided),
+    .e1_indexed_lane(e1_indexed_lane),
     .e1_scalar(e1_scalar),
     .lane_offset(lane_offset),
     .lane_active(lane_active),

@@ -47,7 +47,8 @@ module kvpu_issue
 
   // memory stages
   output logic                   e1_memory,
-  output logic [1:0]             e1_mode,
+  output logic [LANES-1:0]       e1_strided,
+  output logic [LANES-1:0]       e1_indexed_lane,
   output logic [10:0]            e1_scalar,
   output logic                   e2_memory,
   output logic                   e2_store,
@@ -386,6 +387,12 @@ module kvpu_issue
     e1_full_scalar <= r_scalar;
   end
 
+  // address mode copies, one for each lane's address mux
+  always_ff @(posedge clk_e1) begin
+    e1_strided <= {LANES{r_func == MEM_STRIDED}};
+    e1_indexed_lane <= {LANES{r_func == MEM_INDEXED_LANE}};
+  end
+
   always_ff @(posedge clk_e2) begin
     e2_rd <= e1_rd;
     e2_writes <= e1_writes;
@@ -525,7 +532,6 @@ module kvpu_issue
 
   // memory and move stages
   assign e1_memory = e1_valid & (e1_load | e1_store);
-  assign e1_mode = e1_func[1:0];
   assign e1_scalar = e1_full_scalar[10:0];
   assign e2_memory = e2_valid & (e2_load | e2_store_class);
   assign e2_store = e2_store_class;

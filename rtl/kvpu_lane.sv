@@ -167,6 +167,7 @@ module kvpu_lane
   logic        w_active;
   logic        e3_active;
   logic [31:0] lane_offset;
+  logic [10:0] strided_address;
   logic [2:0][31:0] read_value;
   logic [2:0][31:0] bypassed;
   logic [31:0] r_operand_a;
@@ -212,10 +213,11 @@ module kvpu_lane
   end
 
   assign lane_offset = 32'(INDEX) * {{16{r_stride[15]}}, r_stride};
+  assign strided_address = r_scalar[10:0] + lane_offset[10:0];
 
   always_comb begin
     case (r_a_select)
-      SELECT_OFFSET: r_operand_a = lane_offset;
+      SELECT_OFFSET: r_operand_a = 32'(strided_address);
       SELECT_SCALAR: r_operand_a = r_scalar;
       default: r_operand_a = bypassed[0];
     endcase
@@ -243,6 +245,8 @@ module kvpu_lane
   logic [31:0] e1_a;
   logic [31:0] e1_b;
   logic [31:0] e1_c;
+  logic [31:0] e1_alu_b;
+  logic [8:0]  e1_alu_literal;
   logic [3:0]  e1_rd;
   logic        e1_alu;
   logic        e1_mac;
@@ -255,15 +259,21 @@ module kvpu_lane
   logic [2:0]  e1_type_out;
   logic        e1_saturate;
   logic [8:0]  e1_literal;
-  logic [4:0]  e1_amount;
-  logic        e1_mac_narrow;
-  logic        e1_mac_sad;
-  logic        e1_mac_accset;
+  logic [1:0][4:0] e1_amount;
+  logic [31:0] e1_mac_a;
+  logic [31:0] e1_mac_b;
+  logic [7:0]  e1_mac_narrow;
+  logic [1:0]  e1_mac_sad;
+  logic [1:0]  e1_mac_accset;
 
   always_ff @(posedge clk_e1) begin
     e1_a <= r_operand_a;
     e1_b <= r_operand_b;
     e1_c <= bypassed[2];
+    // the ALU and the MAC read their operands and controls from copies of their own, to keep
+    // each register's fanout low
+    e1_alu_b <= r_operand_b;
+    e1_alu_literal <= r_literal;
     e1_rd <= r_rd;
     e1_alu <= r_alu;
     e1_mac <= r_mac;
@@ -276,10 +286,12 @@ module kvpu_lane
     e1_type_out <= r_type_out;
     e1_saturate <= r_saturate;
     e1_literal <= r_literal;
-    e1_amount <= r_amount;
-    e1_mac_narrow <= r_mac_narrow;
-    e1_mac_sad <= r_mac_sad;
-    e1_mac_accset <= r_mac_accset;
+    e1_amount <= {2{r_amount}};
+    e1_mac_a <= r_operand_a;
+    e1_mac_b <= r_operand_b;
+    e1_mac_narrow <= {8{r_mac_narrow}};
+    e1_mac_sad <= {2{r_mac_sad}};
+    e1_mac_accset <= {2{r_mac_accset}};
     e1_active <= r_active;
   end
 
@@ -304,14 +316,14 @@ module kvpu_lane
     .clk_e2(clk_e2),
     .clk_e3(clk_e3),
     .operand_a(e1_a),
-    .operand_b(e1_b),
+    .operand_b(e1_alu_b),
     .operand_c(e1_c),
     .pass(~e1_alu),
     .amount(e1_amount),
     .func(e1_func),
     .type_out(e1_type_out),
     .saturate(e1_saturate),
-    .literal(e1_literal),
+    .literal(e1_alu_literal),
     .e2_operand_b(e2_store_data),
     .result(alu_result)
   );
@@ -320,8 +332,8 @@ module kvpu_lane
     .clk_e2(clk_e2),
     .clk_e3(clk_e3),
     .clk_accumulator(clk_accumulator),
-    .operand_a(e1_a),
-    .operand_b(e1_b),
+    .operand_a(e1_mac_a),
+    .operand_b(e1_mac_b),
     .func(e1_func),
     .narrow(e1_mac_narrow),
     .sad(e1_mac_sad),

@@ -193,6 +193,7 @@ module kvpu_lite_regs
   logic [5:0] status_before;
   logic [3:0] error_level;
   logic [3:0] error_level_before;
+  logic       event_busy;
   logic       event_op;
   logic       event_read;
   logic       event_write;
@@ -205,6 +206,7 @@ module kvpu_lite_regs
       status_before <= '0;
       error_level <= '0;
       error_level_before <= '0;
+      event_busy <= 1'b0;
       event_op <= 1'b0;
       event_read <= 1'b0;
       event_write <= 1'b0;
@@ -215,6 +217,7 @@ module kvpu_lite_regs
       status_before <= status;
       error_level <= cluster_error;
       error_level_before <= error_level;
+      event_busy <= cluster_status != 4'd0;
       event_op <= op_taken;
       event_read <= read_beat_sent;
       event_write <= write_beat_taken;
@@ -258,7 +261,7 @@ module kvpu_lite_regs
       count_smem <= '0;
     end else begin
       count_ops <= count_ops + 32'(event_op);
-      count_busy <= count_busy + 32'(status[3:0] != 4'd0);
+      count_busy <= count_busy + 32'(event_busy);
       count_axi_read <= count_axi_read + 32'(event_read);
       count_axi_write <= count_axi_write + 32'(event_write);
       count_smem <= count_smem + 32'(event_grants);

@@ -9,9 +9,9 @@ module kvpu_mac
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic [3:0]  func,
-  input  logic        narrow,
-  input  logic        sad,
-  input  logic        accset,
+  input  logic [7:0]  narrow,
+  input  logic [1:0]  sad,
+  input  logic [1:0]  accset,
   input  logic        signed_a,
   input  logic        signed_b,
   input  logic [2:0]  type_out,
@@ -54,7 +54,7 @@ module kvpu_mac
   logic       kill_field;
   logic [WIDTH-1:0] kill_mask;
 
-  assign kill_field = narrow;
+  assign kill_field = narrow[0];
   assign kill_mask = WIDTH'(kill_field) << 18;
 
   logic [1:0][WIDTH-1:0] e1_sum;
@@ -133,7 +133,7 @@ module kvpu_mac
 
     always_comb begin
       sad_rows = '0;
-      if (narrow) begin
+      if (narrow[4*half]) begin
         sad_rows[0] = WIDTH'($signed(low_order ? low_x : low_y));
         sad_rows[1] = ~WIDTH'($signed(low_order ? low_y : low_x));
         sad_rows[2] = WIDTH'($signed(high_order ? high_x : high_y));
@@ -160,7 +160,7 @@ module kvpu_mac
     end
 
     for (genvar row = 0; row < ROWS; row++) begin : g_select
-      assign selected[row] = narrow ? narrow_rows[row] : wide_rows[row];
+      assign selected[row] = narrow[4*half + row % 4] ? narrow_rows[row] : wide_rows[row];
     end
 
     // 3:2 compression, dropping carries out of bit 17 for narrow products so the two fields stay apart
@@ -192,10 +192,10 @@ module kvpu_mac
     end
 
     always_comb begin
-      if (accset) begin
+      if (accset[half]) begin
         e1_sum[half] = {4'b0, (half == 0) ? operand_a : operand_b};
         e1_carry[half] = '0;
-      end else if (sad) begin
+      end else if (sad[half]) begin
         e1_sum[half] = sad_sum[2];
         e1_carry[half] = sad_carry[2];
       end else begin
@@ -205,12 +205,24 @@ module kvpu_mac
     end
   end
 
+  // accset range check, ahead of the shift in E2
+  logic [1:0] e1_set_fits;
+
+  for (genvar field = 0; field < 2; field++) begin : g_set_fits
+    logic [31:0] value;
+    logic [46:0] shifted;
+    assign value = (field == 0) ? operand_a : operand_b;
+    assign shifted = {{15{value[31]}}, value} << literal[3:0];
+    assign e1_set_fits[field] = (shifted[46:39] == {8{shifted[39]}});
+  end
+
   // E1 to E2 registers
   logic [1:0][WIDTH-1:0] e2_sum;
+  logic [1:0] e2_set_fits;
   logic [1:0][WIDTH-1:0] e2_carry;
   logic [3:0] e2_func;
-  logic       e2_narrow;
-  logic [3:0] e2_shift;
+  logic [3:0] e2_narrow;
+  logic [5:0][3:0] e2_shift;
   logic [2:0] e2_type_out;
   logic [5:0] e2_literal;
 
@@ -218,8 +230,9 @@ module kvpu_mac
     e2_sum <= e1_sum;
     e2_carry <= e1_carry;
     e2_func <= func;
-    e2_narrow <= narrow;
-    e2_shift <= literal[3:0];
+    e2_narrow <= {4{narrow[0]}};
+    e2_shift <= {6{literal[3:0]}};
+    e2_set_fits <= e1_set_fits;
     e2_type_out <= type_out;
     e2_literal <= literal;
   end
@@ -245,7 +258,7 @@ module kvpu_mac
     logic [17:0] high;
     logic        carry_in;
     assign low = {1'b0, e2_sum[half][17:0]} + {1'b0, e2_carry[half][17:0]};
-    assign carry_in = low[18] & ~(e2_narrow & ~e2_sad);
+    assign carry_in = low[18] & ~(e2_narrow[0] & ~e2_sad);
     assign high = e2_sum[half][35:18] + e2_carry[half][35:18] + 18'(carry_in);
     assign total[half] = {high, low[17:0]};
     assign wide_product[half] = {{6{total[half][33]}}, total[half][33:0]};
@@ -255,16 +268,16 @@ module kvpu_mac
 
   assign wide_sum = wide_product[0] + wide_product[1];
   assign narrow_sum = narrow_product[0] + narrow_product[1] + narrow_product[2] + narrow_product[3];
-  assign sum_all = (e2_narrow & ~e2_sad) ? {16'b0, narrow_sum} : wide_sum;
+  assign sum_all = (e2_narrow[0] & ~e2_sad) ? {16'b0, narrow_sum} : wide_sum;
 
   // accset operands come through the sum registers unchanged
   for (genvar field = 0; field < 2; field++) begin : g_set_wide
     logic [46:0] shifted;
-    assign shifted = {{15{e2_sum[field][31]}}, e2_sum[field][31:0]} << e2_shift;
+    assign shifted = {{15{e2_sum[field][31]}}, e2_sum[field][31:0]} << e2_shift[field];
     always_comb begin
-      if (shifted[46:39] == {8{shifted[39]}}) begin
+      if (e2_set_fits[field]) begin
         set_wide[field] = shifted[39:0];
-      end else if (shifted[46]) begin
+      end else if (e2_sum[field][31]) begin
         set_wide[field] = {1'b1, 39'b0};
       end else begin
         set_wide[field] = {1'b0, {39{1'b1}}};
@@ -273,35 +286,34 @@ module kvpu_mac
   end
 
   for (genvar field = 0; field < 4; field++) begin : g_set_narrow
-    assign set_narrow[field] = {{16{e2_sum[0][8*field+7]}}, e2_sum[0][8*field +: 8]} << e2_shift;
+    assign set_narrow[field] = {{16{e2_sum[0][8*field+7]}}, e2_sum[0][8*field +: 8]} << e2_shift[2 + field];
   end
+
+  logic [95:0] narrow_addend;
+  logic [95:0] wide_addend;
 
   always_comb begin
     e2_set = (e2_func == MAC_MUL) | (e2_func == MAC_ACCSET);
     e2_field0_only = (e2_func == MAC_DOT) | e2_sad;
     case (e2_func)
       MAC_ACCSET: begin
-        if (e2_narrow) begin
-          e2_addend = set_narrow;
-        end else begin
-          e2_addend = {16'b0, set_wide[1], set_wide[0]};
-        end
+        narrow_addend = set_narrow;
+        wide_addend = {16'b0, set_wide[1], set_wide[0]};
       end
       MAC_DOT, MAC_SAD: begin
-        if (e2_narrow) begin
-          e2_addend = {72'b0, sum_all[23:0]};
-        end else begin
-          e2_addend = {56'b0, sum_all};
-        end
+        narrow_addend = {72'b0, sum_all[23:0]};
+        wide_addend = {56'b0, sum_all};
       end
       default: begin
-        if (e2_narrow) begin
-          e2_addend = narrow_product;
-        end else begin
-          e2_addend = {16'b0, wide_product[1], wide_product[0]};
-        end
+        narrow_addend = narrow_product;
+        wide_addend = {16'b0, wide_product[1], wide_product[0]};
       end
     endcase
+  end
+
+  // one copy of the mode for each third of the addend
+  for (genvar part = 0; part < 3; part++) begin : g_addend
+    assign e2_addend[32*part +: 32] = e2_narrow[1 + part] ? narrow_addend[32*part +: 32] : wide_addend[32*part +: 32];
   end
 
   // E2 to E3 registers
@@ -316,7 +328,7 @@ module kvpu_mac
     e3_addend <= e2_addend;
     e3_set <= e2_set;
     e3_field0_only <= e2_field0_only;
-    e3_narrow <= e2_narrow;
+    e3_narrow <= e2_narrow[0];
     e3_type_out <= e2_type_out;
     e3_literal <= e2_literal;
   end

@@ -218,11 +218,13 @@ module kvpu_shared_xbar
   // request queues, the head of each is in arbitration
   logic [MASTERS-1:0] head_valid;
   request_t           head_request [MASTERS];
+  logic [SHARED_BANKS-1:0] head_bank [MASTERS];
   logic [MASTERS-1:0] eligible;
   logic [MASTERS-1:0] granted;
 
   for (genvar m = 0; m < MASTERS; m++) begin : g_queue
     request_t                        entries [REQUEST_SLOTS];
+    logic [SHARED_BANKS-1:0]         entry_bank [REQUEST_SLOTS];
     logic [REQUEST_POINTER_BITS-1:0] write_pointer;
     logic [REQUEST_POINTER_BITS-1:0] read_pointer;
     logic [2:0]                      count;
@@ -248,11 +250,13 @@ module kvpu_shared_xbar
     always_ff @(posedge clk) begin
       if (arrive_valid[m]) begin
         entries[write_pointer] <= arrive_request[m];
+        entry_bank[write_pointer] <= SHARED_BANKS'(1) << arrive_request[m].addr[2:0];
       end
     end
 
     assign head_valid[m] = count != 3'd0;
     assign head_request[m] = entries[read_pointer];
+    assign head_bank[m] = entry_bank[read_pointer];
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
@@ -295,7 +299,7 @@ module kvpu_shared_xbar
     request_t           chosen;
 
     for (genvar m = 0; m < MASTERS; m++) begin : g_request
-      assign request[m] = eligible[m] && head_request[m].addr[2:0] == 3'(b) && (!locked || m == AXI_MASTER);
+      assign request[m] = eligible[m] && head_bank[m][b] && (!locked || m == AXI_MASTER);
     end
 
     // round robin from the master after the last one granted
