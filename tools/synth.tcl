@@ -34,6 +34,9 @@ read_rtl {*}$rtl_options $sources
 set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff $sdc
 
+# aim at 95% of the period: the clock tree, hold buffers and the scan muxes take the rest
+set_layout_estimate -figures {aim 0.95}
+
 synthesize -stages $out_dir/stages
 
 # results

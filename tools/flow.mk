@@ -1,0 +1,144 @@
+# place and route of a level with laypnr on OpenROAD-flow-scripts
+
+KVPU_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_CORES ?= 8
+PNR_SEED ?= 1
+LAYOUT_VIEWER ?= openroad
+FLOW_PYTHON ?= python3
+BUILD ?= build
+
+.PHONY: pnr-always
+pnr-always:
+
+# a stamp holds the hash of its inputs' content and the settings, and is
+# rewritten only when that hash changes, so make's dates follow content
+define pnr_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | sed 's/ .*//'; echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# $(1) level, $(2) short name used in the targets
+define pnr_level
+
+PNR_CHECKS += check-floorplan-$(2)
+
+$(1)_WORK ?= $$(KVPU_ROOT)/build/$(1)
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(1)/base
+$(1)_STAMPS = $$($(1)_WORK)/stamps
+$(1)_CONFIG = $$(KVPU_ROOT)/flow/$(1)/config.mk
+$(1)_NETLIST ?= $$(BUILD)/$(1)/synth/synth.v
+$(1)_SDC ?= $$(firstword $$(wildcard $$(KVPU_ROOT)/constraints/$(1)_flow.sdc) $$(KVPU_ROOT)/constraints/$(1)_func.sdc)
+$(1)_LAYOUT_FILES = $$(filter-out %/save_picture.tcl %/write_abstract.tcl %/write_def.tcl, \
+  $$(sort $$(wildcard $$(KVPU_ROOT)/flow/scripts/*.tcl $$(KVPU_ROOT)/flow/scripts/*.py \
+  $$(KVPU_ROOT)/flow/$(1)/*.tcl))) $$($(1)_CONFIG)
+$(1)_SETTINGS = seed=$$(PNR_SEED) cores=$$(PNR_CORES) pnr=$$(PNR_EXE) $$($(1)_EXTRA)
+
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) KVPU_ROOT=$$(KVPU_ROOT) \
+  OPENROAD_EXE=$$(PNR_EXE) NUM_CORES=$$(PNR_CORES) OR_SEED=$$(PNR_SEED) PNR_SEED=$$(PNR_SEED) \
+  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $$($(1)_EXTRA)
+
+$(1)_WRITE_DEF = $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/scripts/write_def.tcl
+
+$$($(1)_STAMPS)/import.hash: $$($(1)_NETLIST) pnr-always
+	$$(call pnr_stamp,$$@,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG),$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/import.done: $$($(1)_STAMPS)/import.hash
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+	touch $$@
+
+$$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/import.hash pnr-always
+	$$(call pnr_stamp,$$@,$$< $$($(1)_LAYOUT_FILES),$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/floorplan.done: $$($(1)_STAMPS)/floorplan.hash $$($(1)_STAMPS)/import.done
+	$$($(1)_ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	LAYOUT_DB=$$($(1)_RESULTS)/2_floorplan.odb LAYOUT_DEF=$$($(1)_RESULTS)/2_floorplan.def $$($(1)_WRITE_DEF)
+	touch $$@
+
+$$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan.hash pnr-always
+	$$(call pnr_stamp,$$@,$$< $$($(1)_LAYOUT_FILES),$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/place.done: $$($(1)_STAMPS)/place.hash $$($(1)_STAMPS)/floorplan.done
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	LAYOUT_DB=$$($(1)_RESULTS)/3_place.odb LAYOUT_DEF=$$($(1)_RESULTS)/3_place.def \
+	  LAYOUT_VERILOG=$$($(1)_RESULTS)/3_place.v $$($(1)_WRITE_DEF)
+	touch $$@
+
+$$($(1)_STAMPS)/abstract.hash: $$($(1)_STAMPS)/place.hash pnr-always
+	$$(call pnr_stamp,$$@,$$< $$(KVPU_ROOT)/flow/scripts/write_abstract.tcl,$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/abstract.done: $$($(1)_STAMPS)/abstract.hash $$($(1)_STAMPS)/place.done
+	LAYOUT_DB=$$($(1)_RESULTS)/3_place.odb LAYOUT_LEF=$$($(1)_RESULTS)/$(1).lef \
+	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/scripts/write_abstract.tcl
+	touch $$@
+
+# timing views from placement, an estimate until the routed block gives its own;
+# set_driving_cell is left out, because it would count into every arc
+$$($(1)_STAMPS)/view.hash: $$($(1)_STAMPS)/place.hash pnr-always
+	$$(call pnr_stamp,$$@,$$< $$(KVPU_ROOT)/flow/scripts/write_timing_view.tcl,$$($(1)_SETTINGS))
+
+$$($(1)_RESULTS)/$(1)_%_estimate.lib: $$($(1)_STAMPS)/view.hash $$($(1)_STAMPS)/place.done
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/3_place.sdc > $$($(1)_RESULTS)/3_place_view.sdc
+	VIEW_LIBS="$$$$($$($(1)_ORFS) print-$$(shell echo $$* | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	VIEW_SDC=$$($(1)_RESULTS)/3_place_view.sdc VIEW_RC=$$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	VIEW_NAME=$(1)_$$*_estimate VIEW_LIB=$$@.new LAYOUT_DB=$$($(1)_RESULTS)/3_place.odb \
+	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/scripts/write_timing_view.tcl
+	{ echo '/* $(1) at the $$* corner: an estimate from placement, ideal clocks and placement parasitics */'; \
+	  cat $$@.new; } > $$@
+	rm $$@.new
+
+.PHONY: floorplan-$(2) place-$(2) abstract-$(2) pictures-$(2) check-floorplan-$(2) timing-view-$(2)
+floorplan-$(2): $$($(1)_STAMPS)/floorplan.done
+place-$(2): $$($(1)_STAMPS)/place.done
+abstract-$(2): $$($(1)_STAMPS)/abstract.done
+timing-view-$(2): $$($(1)_RESULTS)/$(1)_slow_estimate.lib $$($(1)_RESULTS)/$(1)_fast_estimate.lib
+
+# pictures of the placed design from its DEF
+pictures-$(2): $$($(1)_STAMPS)/place.done
+	LAYOUT_LEFS="$$$$($$($(1)_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$$($(1)_RESULTS)/3_place.def LAYOUT_PICTURES=$$($(1)_REPORTS)/pictures \
+	QT_QPA_PLATFORM=offscreen $$(LAYOUT_VIEWER) -exit -no_init $$(KVPU_ROOT)/flow/scripts/save_picture.tcl
+
+check-floorplan-$(2): $$($(1)_STAMPS)/place.done
+	$$(FLOW_PYTHON) $$(KVPU_ROOT)/scripts/check_floorplan.py \
+	  --def $$($(1)_RESULTS)/3_place.def \
+	  $$$$(for lef in $$$$($$($(1)_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //'); do echo --lef $$$$lef; done) \
+	  --config $$($(1)_CONFIG) --targets $$(KVPU_ROOT)/flow/$(1)/targets.json \
+	  --report $$($(1)_REPORTS)/check_floorplan.rpt
+
+endef
+
+$(eval $(call pnr_level,kvpu_cluster,cluster))
+
+# every level's floorplan check, after the check is seen to fail on a bad layout;
+# the levels are read from the recipe, so that levels defined later count too
+.PHONY: check-floorplan
+check-floorplan: test-check-floorplan
+	$(MAKE) --no-print-directory $(PNR_CHECKS)
+
+# the check is shown to fail on a small layout that breaks its targets
+FLOORPLAN_BAD_CASE = $(KVPU_ROOT)/tests/cases/check_floorplan_bad
+FLOORPLAN_BAD_OUT = $(KVPU_ROOT)/$(BUILD)/flow_cluster/check_floorplan_bad
+
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@mkdir -p $(dir $(FLOORPLAN_BAD_OUT))
+	@if $(FLOW_PYTHON) $(KVPU_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_BAD_CASE)/bad.def \
+	     --lef $(FLOORPLAN_BAD_CASE)/cells.lef --config $(FLOORPLAN_BAD_CASE)/config.mk \
+	     --targets $(FLOORPLAN_BAD_CASE)/targets.json > $(FLOORPLAN_BAD_OUT).out 2>&1; then \
+	  cat $(FLOORPLAN_BAD_OUT).out; echo "check_floorplan passed a layout that breaks its targets"; exit 1; \
+	fi
+	@cat $(FLOORPLAN_BAD_OUT).out
+	@grep '^FAIL ' $(FLOORPLAN_BAD_OUT).out > $(FLOORPLAN_BAD_OUT).fails || true
+	@diff -u $(FLOORPLAN_BAD_CASE)/expected_failures.txt $(FLOORPLAN_BAD_OUT).fails \
+	  || { echo "check_floorplan failed otherwise than expected"; exit 1; }
+	@echo "check_floorplan failed as expected"
