@@ -2,6 +2,13 @@ include = "signoff/kvpu_top.limits.toml"
 design = "designs/kvpu_top.json"
 patience = 4
 
+# the cluster's views: the routed block's by default; -D points them at the placement estimates
+[vars]
+cluster_lef = "build/kvpu_cluster/final/kvpu_cluster.lef"
+cluster_slow = "build/kvpu_cluster/final/kvpu_cluster_slow.lib"
+cluster_typical = "build/kvpu_cluster/final/kvpu_cluster_typical.lib"
+cluster_fast = "build/kvpu_cluster/final/kvpu_cluster_fast.lib"
+
 [files]
 synth = "build/kvpu_top/synth/synth.v"
 def = "build/kvpu_top/final/kvpu_top.def"
@@ -44,9 +51,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "kvpu_cluster"
-lef = "build/kvpu_cluster/final/kvpu_cluster.lef"
+lef = "$cluster_lef"
 gds = "build/kvpu_cluster/final/kvpu_cluster.gds"
-lib = { slow = "build/kvpu_cluster/final/kvpu_cluster_slow.lib", typical = "build/kvpu_cluster/final/kvpu_cluster_typical.lib", fast = "build/kvpu_cluster/final/kvpu_cluster_fast.lib" }
+lib = { slow = "$cluster_slow", typical = "$cluster_typical", fast = "$cluster_fast" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+LEVELS := kvpu_cluster kvpu_top
+SIGNOFF_CORES ?= 8
+
+include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help lock bench-signoff early ci signoff clean
+
+help:
+	@echo "make ci             what CI runs: lock, bench, cases, flow through placement, early sign-off, floorplan check, equivalence"
+	@echo "make bench-signoff  sign-off's lock, design and bench checks at both levels"
+	@echo "make model          the Murphi protocol models (outside CI)"
+	@echo "make place-cluster  synthesis and placement of kvpu_cluster"
+	@echo "make place-top      synthesis and placement of kvpu_top"
+
+lock:
+	signoff lock
+
+bench-signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench$(if $(MUTANTS),$(comma)mutants) --out $(BUILD)/signoff/$$level.bench; \
+	done
+
+comma := ,
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
+
+# early sign-off on each level's placed DEF; the top reads the cluster's placement estimates
+CLUSTER_PLACED := $(BUILD)/kvpu_cluster/results/asap7/kvpu_cluster/base
+TOP_PLACED := $(BUILD)/kvpu_top/results/asap7/kvpu_top/base
+
+.PHONY: early-cluster early-top
+early-cluster:
+	signoff run signoff/kvpu_cluster.toml -j $(SIGNOFF_CORES) --early $(CLUSTER_PLACED)/3_place.def \
+	  --out $(BUILD)/signoff/kvpu_cluster.early
+
+early-top:
+	signoff run signoff/kvpu_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED)/3_place.def \
+	  -D cluster_lef=$(CLUSTER_PLACED)/kvpu_cluster.lef \
+	  -D cluster_slow=$(CLUSTER_PLACED)/kvpu_cluster_slow_estimate.lib \
+	  -D cluster_typical=$(CLUSTER_PLACED)/kvpu_cluster_slow_estimate.lib \
+	  -D cluster_fast=$(CLUSTER_PLACED)/kvpu_cluster_fast_estimate.lib \
+	  --out $(BUILD)/signoff/kvpu_top.early
