@@ -2,8 +2,11 @@
 # Any netlist but the synthesized one is taken to have stitched scan chains, so scan_out is taken
 # off both sides unless EQCHECK_SCAN_<level> says otherwise.
 
-EQCHECK_NETLIST_kvpu_cluster ?= $(BUILD)/kvpu_cluster/synth/synth.v
-EQCHECK_NETLIST_kvpu_top ?= $(BUILD)/kvpu_top/synth/synth.v
+# EQUIV_STAGE=place proves the placed netlist, the last one of the flow so far
+EQUIV_STAGE ?= synth
+equiv_netlist = $(if $(filter place,$(EQUIV_STAGE)),$(BUILD)/$(1)/results/asap7/$(1)/base/3_place.v,$(BUILD)/$(1)/synth/synth.v)
+EQCHECK_NETLIST_kvpu_cluster ?= $(call equiv_netlist,kvpu_cluster)
+EQCHECK_NETLIST_kvpu_top ?= $(call equiv_netlist,kvpu_top)
 EQCHECK_SCAN_kvpu_cluster ?= $(if $(filter $(BUILD)/kvpu_cluster/synth/synth.v,$(EQCHECK_NETLIST_kvpu_cluster)),0,1)
 EQCHECK_SCAN_kvpu_top ?= $(if $(filter $(BUILD)/kvpu_top/synth/synth.v,$(EQCHECK_NETLIST_kvpu_top)),0,1)
 
@@ -11,10 +14,10 @@ EQCHECK_SCAN_kvpu_top ?= $(if $(filter $(BUILD)/kvpu_top/synth/synth.v,$(EQCHECK
 # with its inputs one folder below
 EQCHECK_ROOT := $(shell realpath -m $(BUILD))
 
-.PHONY: eqcheck-cluster eqcheck-top eqcheck-inputs
+.PHONY: equiv-cluster equiv-top eqcheck-inputs
 
-eqcheck-cluster: $(BUILD)/kvpu_cluster/eqcheck/passed
-eqcheck-top: $(BUILD)/kvpu_top/eqcheck/passed
+equiv-cluster: $(BUILD)/kvpu_cluster/eqcheck/passed
+equiv-top: $(BUILD)/kvpu_top/eqcheck/passed
 
 define eqcheck_level
 $(BUILD)/$(1)/eqcheck/inputs.sha256: eqcheck-inputs $(EQCHECK_NETLIST_$(1))
