@@ -387,7 +387,9 @@ class Checker:
             depth += 1
             following = []
             for net in level:
-                loads = [(i, p) for i, p in self.design["nets"][net] if i != "PIN"]
+                # the driver of the net is no load
+                loads = [(i, p) for i, p in self.design["nets"][net] if i != "PIN"
+                         and self.macros[components[i]["master"]]["pins"].get(p) != "OUTPUT"]
                 widest = max(widest, len(loads))
                 for inst, pin in loads:
                     if is_scan(inst) and pin == "SE":
