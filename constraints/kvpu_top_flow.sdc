@@ -57,10 +57,13 @@ set_max_delay -ignore_clock_latency $period -from $resets
 set_false_path -hold -from $resets
 
 # scan chains
-# scan_en and test_mode are left free and timed like the chains, so that shift paths are timed and
-# repaired for hold at the func period along with the functional ones
-set inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# scan_en and test_mode are left free, so that shift paths are timed and repaired for hold at the
+# func period along with the functional ones. They change only between shift and capture, which the
+# tester spaces by a shift period, so they count from the port edge: the whole period is left for
+# the enable trees down into the clusters, whose views keep half of it inside.
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -41,6 +41,7 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export MACRO_PLACE_HALO = 2.0 2.0
 export PDN_TCL = $(KVPU_FLOW)/kvpu_top/pdn.tcl
+export POST_PDN_TCL = $(KVPU_FLOW)/kvpu_top/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(KVPU_FLOW)/scripts/scan_swap.tcl
 
 # pins
