@@ -56,3 +56,31 @@ bench: $(BENCH_BINARY)
 		printf "%-12s %-5s %6.2f s  %s\n" $$test $$result $$seconds "$$(grep -h '^FIGURE [a-z_]*per' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$status
+
+# the same runs at other lane counts, from a copy of the package with LANES changed
+BENCH_LANES_SWEEP ?= 4 6 7 8
+
+.PHONY: bench-lanes
+
+bench-lanes:
+	@status=0; \
+	for lanes in $(BENCH_LANES_SWEEP); do \
+		dir=$(BENCH_DIR)/lanes$$lanes; \
+		rm -rf $$dir; mkdir -p $$dir/logs; \
+		sed 's/localparam int LANES = [0-9]*;/localparam int LANES = '$$lanes';/' rtl/kvpu_pkg.sv > $$dir/kvpu_pkg.sv; \
+		grep -q "LANES = $$lanes;" $$dir/kvpu_pkg.sv || { echo "bench-lanes: LANES not set in the package copy"; exit 1; }; \
+		KVPU_PACKAGE=$$dir/kvpu_pkg.sv $(PYTHON) model/gen_cases.py --out $$dir/tests/cases || exit 1; \
+		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
+			--top-module $(BENCH_TOP) -j $(BENCH_BUILD_JOBS) --Mdir $$dir/obj \
+			$$dir/kvpu_pkg.sv $(filter-out rtl/kvpu_pkg.sv,$(BENCH_SOURCES)) > $$dir/build.log 2>&1 || \
+			{ echo "bench-lanes: LANES $$lanes does not build, see $$dir/build.log"; exit 1; }; \
+		for test in $(BENCH_TESTS); do \
+			log=$$dir/logs/$$test.log; \
+			code=0; (cd $$dir && obj/V$(BENCH_TOP) +test=$$test +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || code=$$?; \
+			if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+				! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
+				result=pass; else result=FAIL; status=1; fi; \
+			printf "LANES %s %-12s %-5s %s\n" $$lanes $$test $$result "$$(grep -h '^FIGURE [a-z_]*per' $$log | tr '\n' ' ')"; \
+		done; \
+	done; \
+	exit $$status

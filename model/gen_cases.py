@@ -18,7 +18,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import kvpu_ref as ref
-from kvpu_ref import encode
+from kvpu_ref import encode, join
 
 # script commands
 END = 0x00
@@ -39,6 +39,13 @@ TRAFFIC_END = 0x0E
 FIGURE = 0x0F
 IRQ_LEVEL = 0x10
 HEADER = 0x11
+CLEAR_RACE = 0x12
+W1C_RACE = 0x13
+LITE_HALF = 0x14
+LITE_QUIET = 0x15
+AXI_GROUP = 0x16
+POLL_SHARED = 0x17
+LITE_STREAM = 0x18
 
 HEADER_MAGIC = 0x4B565055
 
@@ -58,9 +65,6 @@ LOCAL_INIT = 1024
 LOCAL_DUMP = 1536
 SHARED_INIT = 0
 SHARED_DUMP = 1024
-
-# every cluster runs the same operations, so long sweeps read back two of them
-SAMPLE_CLUSTERS = (0, 3)
 
 TESTS = ["alu", "mac", "enable", "memory", "move", "axi", "lite",
          "reset_core", "reset_lite", "reset_both", "workload"]
@@ -183,6 +187,43 @@ class Script:
     def irq_level(self, level):
         self.entry(IRQ_LEVEL, level)
 
+    def clear_race(self, lead):
+        # the counts after the race depend on where the clear lands, so clear again
+        self.entry(CLEAR_RACE, address=lead)
+        self.lite_write(ref.REG_COUNT_CLEAR, 1)
+
+    def w1c_race(self, register, bit, trials):
+        self.entry(W1C_RACE, trials, register, a=bit)
+        self.model.count_axi_read += trials
+        self.model.decerr()
+
+    def lite_half(self, kind, address=0, data=0):
+        self.entry(LITE_HALF, kind, address, a=data)
+
+    def lite_stream_read(self, address, expected, count):
+        self.entry(LITE_STREAM, count, address, b=expected)
+
+    def lite_stream_write(self, address, data, count):
+        self.entry(LITE_STREAM, count | 0x100, address, a=data)
+        self.model.lite_write(address, data)
+
+    def lite_quiet(self, cycles):
+        self.entry(LITE_QUIET, address=cycles)
+
+    def axi_group(self, bursts):
+        """Send bursts of one direction back to back, each a dict of axi_read or axi_write arguments."""
+        self.entry(AXI_GROUP, len(bursts))
+        for burst in bursts:
+            if "data" in burst:
+                self.axi_write(**burst)
+            else:
+                self.axi_read(**burst)
+
+    def poll_shared(self, word, allowance=None):
+        value, _ = self.model.shared_word(word)
+        self.entry(POLL_SHARED, int(allowance is not None), word * 16, a=value, b=allowance or 0)
+        self.model.count_axi_read += 1
+
     # data
 
     def word32(self):
@@ -204,19 +245,16 @@ class Script:
     def init_registers(self, registers, values=None):
         """Load random values into the named registers of every lane and cluster."""
         count = max(registers) + 1
-        beats = 2 * count
+        beats = (count * ref.LANES + 3) // 4
         data = []
         # moves still in flight may read the staging words, and the AXI4 port is not ordered against them
         self.wait_idle()
         for cluster in range(ref.CLUSTERS):
-            for register in range(count):
-                for pair in range(ref.LANES // 4):
-                    word = 0
-                    for j in range(4):
-                        lane = 4 * pair + j
-                        value = values(cluster, lane, register) if values else self.word32()
-                        word |= value << (32 * j)
-                    data.append(word)
+            words = [values(cluster, lane, register) if values else self.word32()
+                     for register in range(count) for lane in range(ref.LANES)]
+            words += [0] * (4 * beats - len(words))
+            for beat in range(beats):
+                data.append(sum(words[4 * beat + j] << (32 * j) for j in range(4)))
         self.axi_write(SHARED_INIT * 16, data)
         for cluster in range(ref.CLUSTERS):
             self.move(ref.FROM_SHARED, LOCAL_INIT, SHARED_INIT + beats * cluster, beats, 1 << cluster)
@@ -283,6 +321,7 @@ class Script:
 
 # tests
 
+
 def test_alu(s):
     s.phase("load sources r0 to r7")
     s.init_registers(list(range(8)))
@@ -305,6 +344,7 @@ def test_alu(s):
         ops.append(dict(func=ref.EXTRACT, tout=tout | 1))
         ops.append(dict(func=ref.INSERT, tout=tout))
         ops.append(dict(func=ref.LOGIC, tout=tout))
+        ops.append(dict(func=ref.LOGIC, tout=tout))
     ops.append(dict(func=ref.MOVS, tout=ref.S32))
     ops.append(dict(func=12, tout=ref.S32))
     ops.append(dict(func=15, tout=ref.S32))
@@ -317,7 +357,7 @@ def test_alu(s):
                 lit = s.rng.choice([0x96, 0xE8, 0xCA, 0x80, 0xFE, 0x1AC])
             s.alu(rd=8 + index, ra=ra, rb=rb, rc=rc, lit=lit, scalar=s.word32(),
                   stride=s.rng.getrandbits(16), **fields)
-        s.dump_registers(list(range(8, 16)), SAMPLE_CLUSTERS)
+        s.dump_registers(list(range(8, 16)))
 
     s.phase("shift-and-add")
     s.movs(1, 1)
@@ -387,10 +427,10 @@ def test_mac(s):
             s.accrd(9 + slot, s.rng.choice([ref.S8, ref.U8]), sh=s.rng.randrange(16, 24))
         slot += 2
         if slot == 8:
-            s.dump_registers(list(range(8, 16)), SAMPLE_CLUSTERS)
+            s.dump_registers(list(range(8, 16)))
             slot = 0
     if slot:
-        s.dump_registers(list(range(8, 16)), SAMPLE_CLUSTERS)
+        s.dump_registers(list(range(8, 16)))
 
     s.phase("saturation of wide and narrow fields")
     s.movs(0, 0x7FFFFFFF)
@@ -451,6 +491,56 @@ def test_mac(s):
     s.mac(7, 0, 1)
     s.accrd(13, ref.U8)
     s.dump_registers(list(range(8, 14)))
+
+    s.phase("absolute differences of close values")
+    bases = {}
+
+    def close(cluster, lane, register):
+        base = bases.setdefault((cluster, lane, register // 2), s.word32())
+        if register % 2 == 0:
+            return base
+        if register < 4:
+            parts = [((base >> (8 * k)) + s.rng.randrange(-31, 32)) & 0xFF for k in range(4)]
+            return join(parts, 8)
+        parts = [((base >> (16 * k)) + s.rng.randrange(-31, 32)) & 0xFFFF for k in range(2)]
+        return join(parts, 16)
+
+    s.init_registers(list(range(8)), close)
+    s.movs(8, 0)
+    cases = [(ta, tb, ra, rb) for ta, tb in [(ref.S8, ref.S8), (ref.U8, ref.U8), (ref.S8, ref.U8), (ref.U8, ref.S8)]
+             for ra, rb in [(0, 1), (1, 0), (2, 3), (3, 2)]]
+    cases += [(ta, tb, ra, rb) for ta, tb in [(ref.S16, ref.S16), (ref.U16, ref.U16), (ref.S16, ref.U16),
+                                              (ref.U16, ref.S16)]
+              for ra, rb in [(4, 5), (5, 4), (6, 7), (7, 6)]]
+    for batch in range(0, len(cases), 7):
+        group = cases[batch:batch + 7]
+        s.mac(ref.ACCSET, 8, 8, ta=group[0][0])
+        for slot, (ta, tb, ra, rb) in enumerate(group):
+            s.mac(ref.SAD, ra, rb, ta=ta, tb=tb)
+            s.accrd(9 + slot, ref.S32)
+        s.dump_registers(list(range(9, 9 + len(group))))
+
+    s.phase("dot products read out in full")
+
+    def dot_sources(cluster, lane, register):
+        if register < 4:
+            return s.word32()
+        low = 0xC0 if register < 6 else 0x80
+        return join([s.rng.randrange(low, 0x100) for _ in range(4)], 8)
+
+    s.init_registers(list(range(8)), dot_sources)
+    s.movs(8, 0)
+    narrow = [(ref.S8, ref.S8), (ref.U8, ref.U8), (ref.S8, ref.U8), (ref.U8, ref.S8)]
+    wide = [(ref.S16, ref.S16), (ref.U16, ref.U16), (ref.S16, ref.U16), (ref.U16, ref.S16)]
+    cases = [(ta, tb, ra, rb) for ta, tb in narrow for ra, rb in [(0, 1), (2, 3), (4, 5), (6, 7)]]
+    cases += [(ta, tb, ra, rb) for ta, tb in wide for ra, rb in [(0, 2), (4, 6)]]
+    for batch in range(0, len(cases), 7):
+        group = cases[batch:batch + 7]
+        for slot, (ta, tb, ra, rb) in enumerate(group):
+            s.mac(ref.ACCSET, 8, 8, ta=ta)
+            s.mac(ref.DOT, ra, rb, ta=ta, tb=tb)
+            s.accrd(9 + slot, ref.S32)
+        s.dump_registers(list(range(9, 9 + len(group))))
 
 
 def test_enable(s):
@@ -633,6 +723,33 @@ def test_memory(s):
     s.dump_local(2032, 4)
     s.dump_registers([8])
 
+    s.phase("load after a bank conflict, four and all lanes")
+    s.setlen(4)
+    s.load(4, 64, stride=1)
+    s.load(5, 72, stride=1)
+    s.load(6, 80, stride=4)
+    s.setlen(ref.M32)
+    s.load(7, 96, stride=1)
+    s.load(8, 104, stride=1)
+    s.load(9, 112, stride=4)
+    s.dump_registers(list(range(4, 10)))
+
+    s.phase("lane index in the low address bits")
+    s.movs(12, 0, 1)
+    s.movs(13, 37)
+    s.movs(14, 0x1F0, 1)
+    s.movs(15, 0xABCD0000, 1)
+    for base in range(600, 608, ref.LANES):
+        s.store(15, base)
+    s.store(4, 38, mode=ref.INDEXED_LANE, ra=13)
+    s.store(5, 0, mode=ref.INDEXED_LANE, ra=14)
+    s.load(6, 38, mode=ref.INDEXED_LANE, ra=13)
+    s.load(7, 3, mode=ref.INDEXED_LANE, ra=12)
+    s.load(8, 0, mode=ref.INDEXED_LANE, ra=14)
+    s.dump_local(600, 2)
+    s.dump_local(1920, 2 * ref.LANES + 1)
+    s.dump_registers([6, 7, 8])
+
 
 def test_move(s):
     s.phase("prefill local memory and registers")
@@ -702,6 +819,46 @@ def test_move(s):
     s.read_shared(768, 64)
     s.read_shared(960, 64)
 
+    s.phase("store right behind a move out of the same row")
+    s.setlen(4)
+    s.movs(6, 0x5EED0000, 1)
+    s.load(9, 0)
+    s.move(ref.TO_SHARED, 0, 0, 1, 0x1)
+    s.store(6, 0)
+    s.setlen(ref.M32)
+    s.wait_idle()
+    s.read_shared(0, 1)
+    s.dump_local(0, 1, [0])
+    s.dump_registers([9])
+
+    s.phase("move in across banks while AXI4 reads keep one bank busy")
+    s.axi_write(0, [s.word128() for _ in range(2)])
+    s.axi_read(0, 255, burst=FIXED, ident=2, flags=ASYNC)
+    s.wait(6)
+    s.move(ref.FROM_SHARED, 0, 0, 2, 0x1)
+    s.wait_idle()
+    s.axi_wait()
+    s.dump_local(0, 2, [0])
+
+    s.phase("block mover against an all-bank load stream")
+    beats = 32
+    s.axi_write(1300 * 16, [s.word128() for _ in range(beats)])
+    s.move(ref.FROM_SHARED, 800, 1300, beats, 0x1)
+    for loaded in (False, True):
+        s.axi_write(1200 * 16, [s.word128() for _ in range(beats)])
+        s.wait_idle()
+        old = s.model.shared_word(1200 + beats - 1)[0]
+        s.move(ref.TO_SHARED, 800, 1200, beats, 0x1)
+        assert s.model.shared_word(1200 + beats - 1)[0] != old
+        if loaded:
+            for index in range(300):
+                s.load(8 + index % 8, (ref.LANES * index) % 512, mask=0x1, background=True)
+        # each beat may wait four cycles for the lanes; two polls of slack
+        s.poll_shared(1200 + beats - 1, 4 * beats + 24 if loaded else None)
+        s.wait_idle()
+    s.read_shared(1200, beats)
+    s.dump_registers(list(range(8, 16)), [0])
+
 
 def test_axi(s):
     s.phase("incr bursts and 256 beats")
@@ -767,10 +924,14 @@ def test_axi(s):
     s.axi_write(0x12340010, [s.word128()], ident=4)
     s.axi_read(0x7FF0, 0, ident=5)
     s.axi_read(0x0000, 15)
+    s.axi_write(0x7FD0, [s.word128() for _ in range(6)], [0x00F0, 0, 0xFFFF, 0x0F0F, 0, 0x8001], ident=6,
+                flags=THROTTLE)
+    s.axi_write(0x7FF0, [s.word128() for _ in range(3)], [0x0FF0, 0x00FF, 0], burst=FIXED, ident=7)
+    s.axi_read(0x7FD0, 2, ident=8)
 
     s.phase("write posted before the read that feeds it")
     for trial, (source, target, length) in enumerate([(0x1000, 0x6800, 15), (0x1100, 0x1080, 7),
-                                                      (0x1000, 0x0000, 63)]):
+                                                      (0x1000, 0x0000, 63), (0x0000, 0x0000, 0)]):
         s.entry(DMA, Script.axi_argument(length, 4, INCR, trial + 1), source, a=target)
         values = s.model.axi_read(source, length, 4, INCR)
         s.model.axi_write(target, length, 4, INCR, [v for v, _, _ in values], [0xFFFF] * (length + 1))
@@ -808,6 +969,33 @@ def test_axi(s):
     values = [s.word128() for _ in range(4)]
     s.axi_write(0x7400, values, ident=8)
     s.axi_read(0x7400, 3, ident=9)
+
+    s.phase("partial-strobe write to shared word 1 against a move out of cluster 0")
+    s.store(0, 0)
+    s.store(1, 3)
+    for delay in range(0, 32, 4):
+        value = s.word128()
+        s.axi_write(16, [s.word128()])
+        s.move(ref.TO_SHARED, 0, 0, 2, 0x1)
+        after_move = s.model.shared_word(1)[0]
+        merged = (after_move & ~0xFFFFFFFF) | (value & 0xFFFFFFFF)
+        s.wait(delay)
+        s.axi_write(16, [value], [0x000F], flags=ASYNC, apply=False)
+        s.wait_idle()
+        s.axi_wait()
+        s.axi_read(16, 0, either={0: (after_move, merged)})
+        for byte in range(16):
+            s.model.shared[16 + byte] = None
+
+    s.phase("several bursts outstanding in each direction")
+    s.axi_group([dict(address=0x6400 + 0x100 * k, data=[s.word128() for _ in range(k + 2)], ident=k)
+                 for k in range(4)])
+    s.axi_group([dict(address=0x6400 + 0x100 * k, length=k + 1, ident=4 + k) for k in range(4)]
+                + [dict(address=0x9000, length=1, ident=8), dict(address=0x6400, length=0, ident=9)])
+    s.axi_group([dict(address=0x6800, data=[s.word128()], ident=1),
+                 dict(address=0x8800, data=[s.word128() for _ in range(2)], ident=2),
+                 dict(address=0x6810, data=[s.word128() for _ in range(3)], strobes=[0x00FF, 0, 0xF00F], ident=3)])
+    s.axi_read(0x6800, 3)
 
 
 def test_lite(s):
@@ -939,6 +1127,29 @@ def test_lite(s):
     s.wait_idle()
     s.lite_read(ref.REG_COUNT_OPS, s.model.count_ops)
 
+    s.phase("lite transfers offered back to back")
+    s.lite_stream_read(ref.REG_ID, ref.KVPU_ID, 8)
+    s.lite_stream_write(ref.REG_IRQ_ENABLE, 0x5, 8)
+    s.lite_stream_read(ref.REG_IRQ_ENABLE, 0x5, 4)
+    s.lite_stream_write(ref.REG_CTRL, 0xF, 4)
+    s.lite_quiet(8)
+
+    s.phase("counter clear in the cycle of a counted event")
+    s.wait_idle(0x3F)
+    s.clear_race(20)
+    s.clear_race(21)
+
+    s.phase("W1C write in the cycle in which its event recurs")
+    s.lite_write(ref.REG_IRQ_ENABLE, 0)
+    s.w1c_race(ref.REG_ERROR, 0x10, 24)
+    s.w1c_race(ref.REG_IRQ_STATUS, 0x4, 24)
+    s.lite_read(ref.REG_ERROR, s.model.error_bits)
+    s.lite_read(ref.REG_IRQ_STATUS, s.model.irq_status, 0x6)
+    s.lite_write(ref.REG_ERROR, 0x1F)
+    s.lite_write(ref.REG_IRQ_STATUS, 0x7)
+    s.lite_read(ref.REG_ERROR, 0)
+    s.lite_read(ref.REG_IRQ_STATUS, 0)
+
 
 def setup_traffic(s, count, with_memory=True):
     words = []
@@ -1024,6 +1235,17 @@ def test_reset_lite(s):
     s.reset(2, 10)
     s.lite_read(ref.REG_CTRL, 0xF)
     post_reset_checks(s)
+
+    s.phase("lite transactions in flight dropped at rst_lite_n")
+    for kind, address, data in [(0, ref.REG_IRQ_ENABLE, 0), (1, 0, 0x5), (2, ref.REG_CTRL, 0),
+                                (3, ref.REG_CTRL, 0x2)]:
+        s.lite_half(kind, address, data)
+        s.reset(2, 12)
+        s.lite_quiet(24)
+        s.lite_write(ref.REG_CTRL, 0x6)
+        s.lite_read(ref.REG_CTRL, 0x6)
+        s.lite_read(ref.REG_IRQ_ENABLE, 0)
+        s.lite_write(ref.REG_CTRL, 0xF)
 
 
 def test_reset_both(s):

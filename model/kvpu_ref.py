@@ -17,6 +17,9 @@ M32 = 0xFFFFFFFF
 
 
 def read_lanes(package=None):
+    # KVPU_PACKAGE names a copy of the package with another LANES, for the lane-count sweep
+    if package is None:
+        package = os.environ.get("KVPU_PACKAGE")
     if package is None:
         root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
         package = os.path.join(root, "rtl", "kvpu_pkg.sv")
@@ -28,7 +31,7 @@ def read_lanes(package=None):
 
 
 LANES = read_lanes()
-LANE_BITS = 3 if LANES > 4 else 2
+LANE_BITS = (LANES - 1).bit_length()
 
 # classes
 ALU, MAC, ACCRD, LOAD, STORE, MOVE, ENABLE, LOOP, NOP = range(9)
