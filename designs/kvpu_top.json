@@ -70,7 +70,8 @@
  "model": "model/kvpu_ref.py",
  "macros": [
   "fakeram_256x128",
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "kvpu_cluster"
  ],
  "platform": "asap7",
  "flow": {
