@@ -47,6 +47,25 @@ early-top:
 	signoff run signoff/kvpu_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED)/3_place.def \
 	  -D cluster_lef=$(CLUSTER_PLACED)/kvpu_cluster.lef \
 	  -D cluster_slow=$(CLUSTER_PLACED)/kvpu_cluster_slow_estimate.lib \
-	  -D cluster_typical=$(CLUSTER_PLACED)/kvpu_cluster_slow_estimate.lib \
+	  -D cluster_typical=$(CLUSTER_PLACED)/kvpu_cluster_typical_estimate.lib \
 	  -D cluster_fast=$(CLUSTER_PLACED)/kvpu_cluster_fast_estimate.lib \
 	  --out $(BUILD)/signoff/kvpu_top.early
+
+# small layout pictures for the documents, scaled from the placement pictures
+DOC_PICTURE_WIDTH := 560
+.PHONY: doc-pictures
+doc-pictures:
+	mkdir -p doc/images
+	for level in $(LEVELS); do \
+	  klayout -b -rd source=$(BUILD)/$$level/reports/asap7/$$level/base/pictures/placement.png \
+	    -rd target=doc/images/$${level}_placed.png -rd width=$(DOC_PICTURE_WIDTH) \
+	    -r flow/scripts/scale_picture.py; \
+	done
+
+# SLVT share of the placed cells, after the check is seen to fail on a layout over the limit
+.PHONY: check-vt
+check-vt:
+	@if python3 scripts/vt_share.py tests/cases/vt_share_bad/bad.def; then \
+	  echo "vt_share passed a layout with half its cells SLVT"; exit 1; fi
+	python3 scripts/vt_share.py $(CLUSTER_PLACED)/3_place.def
+	python3 scripts/vt_share.py $(TOP_PLACED)/3_place.def

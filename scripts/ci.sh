@@ -9,33 +9,66 @@ failures=()
 log_dir=build/ci
 mkdir -p "$log_dir"
 
+report() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($seconds s); last lines of $log_dir/$name.log:"
+    tail -n 30 "$log_dir/$name.log"
+  fi
+}
+
 step() {
   local name=$1
   shift
   local start=$SECONDS
   echo "=== $name"
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s); last lines of $log_dir/$name.log:"
-    tail -n 30 "$log_dir/$name.log"
-  fi
+  "$@" > "$log_dir/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+# sign-off's bench and mutant checks run beside the flow, on 4 cores each
+background() {
+  local name=$1
+  shift
+  ( start=$SECONDS; "$@" > "$log_dir/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$log_dir/$name.status" ) &
 }
 
 step lock make lock
 step cases make cases-check
-step bench-cluster signoff run signoff/kvpu_cluster.toml -j 8 --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/kvpu_cluster.bench
-step bench-top signoff run signoff/kvpu_top.toml -j 8 --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/kvpu_top.bench
+
+rm -f "$log_dir"/*.status
+background bench-cluster signoff run signoff/kvpu_cluster.toml -j 4 --only lock,design,bench,mutants \
+  --out build/signoff/kvpu_cluster.bench
+background bench-top signoff run signoff/kvpu_top.toml -j 4 --only lock,design,bench,mutants \
+  --out build/signoff/kvpu_top.bench
+
 step flow-cluster make place-cluster abstract-cluster timing-view-cluster
 step flow-top make place-top
-step early-cluster make early-cluster
-step early-top make early-top
+step timing-top make timing-func-top
+step early-cluster make early-cluster SIGNOFF_CORES=4
+step early-top make early-top SIGNOFF_CORES=4
 step floorplan-check make check-floorplan
+step vt-share make check-vt
 step equiv-cluster make equiv-cluster EQUIV_STAGE=place
 step equiv-top make equiv-top EQUIV_STAGE=place
+
+wait
+for name in bench-cluster bench-top; do
+  echo "=== $name"
+  if [ -f "$log_dir/$name.status" ]; then
+    read -r status seconds < "$log_dir/$name.status"
+  else
+    status=1
+    seconds=0
+    echo "$name left no status" >> "$log_dir/$name.log"
+  fi
+  report "$name" "$status" "$seconds"
+done
 
 echo
 if [ "$failed" -ne 0 ]; then
