@@ -100,7 +100,8 @@ $$($(1)_RESULTS)/$(1)_%_estimate.lib: $$($(1)_STAMPS)/view.hash $$($(1)_STAMPS)/
 floorplan-$(2): $$($(1)_STAMPS)/floorplan.done
 place-$(2): $$($(1)_STAMPS)/place.done
 abstract-$(2): $$($(1)_STAMPS)/abstract.done
-timing-view-$(2): $$($(1)_RESULTS)/$(1)_slow_estimate.lib $$($(1)_RESULTS)/$(1)_fast_estimate.lib
+timing-view-$(2): $$($(1)_RESULTS)/$(1)_slow_estimate.lib $$($(1)_RESULTS)/$(1)_typical_estimate.lib \
+  $$($(1)_RESULTS)/$(1)_fast_estimate.lib
 
 # pictures of the placed design from its DEF
 pictures-$(2): $$($(1)_STAMPS)/place.done
