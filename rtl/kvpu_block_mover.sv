@@ -78,7 +78,8 @@ module kvpu_block_mover
     end
   end
 
-  fifo_overflow: assert property (@(posedge clk) disable iff (reset) !(fifo_push && !fifo_pop && fifo_count == 3'(FIFO_DEPTH)));
+  // an unknown reset before the first clock edges counts as asserted
+  fifo_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fifo_push && !fifo_pop && fifo_count == 3'(FIFO_DEPTH)));
 
   // bank cycles
   logic send;

@@ -180,7 +180,8 @@ module kvpu_issue
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == 4'(QUEUE_DEPTH)));
+  // an unknown reset before the first clock edges counts as asserted
+  queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && count == 4'(QUEUE_DEPTH)));
 
   // decode of the queue head in I
   logic [ENTRY_BITS-1:0] head;
