@@ -8,8 +8,8 @@ failing case. Cases 1 to 12 are the review's findings. Cases 13 to 15 come
 from a second reading of the plan. Every fix is now in the Design plan or in
 the Interface specification.
 
-None of the runs named below exists yet at this revision, so each is marked
-planned. A run keeps the name given here when it is added.
+A run marked planned does not exist yet at this revision; it keeps the name
+given here when it is added. Every other run named below exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ planned. A run keeps the name given here when it is added.
      - W is the only register-file write stage for every class, with bypass
        from E3 and W to R.
      - ``+test=memory`` and ``+test=mac``, back-to-back load, ALU and
-       accumulator read-out to different and equal registers (planned)
+       accumulator read-out to different and equal registers
    * - 2
      - A store to local words 0 to 7 is followed by a block move of words 0
        to 31 to shared memory. The mover starts before the store reaches E2
@@ -39,8 +39,8 @@ planned. A run keeps the name given here when it is added.
        operation waits only if one of its addresses is in the move's range,
        compared in E1. The mover gets a bank cycle after at most four
        waiting cycles.
-     - ``model/murphi/cluster_e2.m`` (planned), ``+test=move`` with store,
-       move and load on overlapping and disjoint ranges (planned)
+     - ``model/murphi/cluster_e2.m``, ``+test=move`` with store,
+       move and load on overlapping and disjoint ranges
    * - 3
      - An 8-lane unit-stride load grants lanes 0 to 3 in cycle c. Their
        words are on the macro outputs in c+1 while the stall holds the
@@ -50,9 +50,8 @@ planned. A run keeps the name given here when it is added.
      - Each lane has a return register, written in the cycle after its own
        grant and outside the stall gate. The stall holds I to E2 and sends a
        bubble into E3.
-     - ``model/murphi/cluster_e2.m`` (planned), ``+test=memory`` with
+     - ``model/murphi/cluster_e2.m``, ``+test=memory`` with
        unit-stride, all-lanes-one-bank gather and back-to-back loads
-       (planned)
    * - 4
      - With both resets asserted, the divider's toggle is held and its gate
        is shut. ``clk_lite`` never ticks, the Lite domain's synchronous
@@ -62,9 +61,8 @@ planned. A run keeps the name given here when it is added.
      - While the toggle is in reset, the gate is held open and ``clk_lite``
        runs at the ``clk`` rate. Every clock gate's enable is forced on
        while its domain's reset is asserted.
-     - four-state simulation, no control output unknown after reset
-       (planned), ``+test=reset_both`` with both resets released together
-       (planned)
+     - four-state simulation, no control output unknown after reset,
+       ``+test=reset_both`` with both resets released together
    * - 5
      - The clusters block M1 to M6 and M7 runs north to south, so all east
        to west top wiring stays in a 106 um spine, 84 um of it over banks
@@ -75,7 +73,7 @@ planned. A run keeps the name given here when it is added.
      - The spine height is set by its wiring, at about 146 um, with the
        banks in one row that leaves two free bands. The die grows to match.
      - spine global route with the crossbar and operation buses, overflow
-       reported, before the die is frozen (planned)
+       reported, before the die is frozen
    * - 6
      - A DMA posts AW for its destination and then AR for its source, and
        its W data is that read's R data. Serving the channels in arrival
@@ -86,7 +84,6 @@ planned. A run keeps the name given here when it is added.
        enters the crossbar only with its W beat. Every burst type and every
        8-bit length is served.
      - ``+test=axi`` with AW before AR, W after R, and 256-beat bursts
-       (planned)
    * - 7
      - An AXI4 write with strobe 0x000F reads word W, a cluster writes all
        of W, and the merged AXI4 write then lands and undoes the cluster's
@@ -94,8 +91,8 @@ planned. A run keeps the name given here when it is added.
      - medium
      - The bank is locked to the AXI4 port from the read's grant to the
        write's grant.
-     - ``model/murphi/smem_messages.m`` (planned), ``+test=axi`` with
-       partial-strobe writes racing a block move to the same word (planned)
+     - ``model/murphi/smem_messages.m``, ``+test=axi`` with
+       partial-strobe writes racing a block move to the same word
    * - 8
      - A ``clk_lite`` register sees a ``clk`` event only in cycles where
        ``lite_phase`` is 1, so counters read half the count and one-cycle
@@ -104,7 +101,7 @@ planned. A run keeps the name given here when it is added.
      - Events are counted and captured on ``clk`` and read over the
        synchronous path to ``clk_lite``.
      - ``+test=lite``, counters and interrupt status against known event
-       counts (planned)
+       counts
    * - 9
      - A status poll issued with a block move samples the cluster's busy
        before the operation has crossed the registered boundaries and reads
@@ -114,7 +111,7 @@ planned. A run keeps the name given here when it is added.
        after busy and then idle. Shared-memory writes are acknowledged, and
        a cluster is idle only when every write has been acknowledged.
      - ``+test=move`` with a move out, a poll and a move in by another
-       cluster, comparing data (planned)
+       cluster, comparing data
    * - 10
      - ``lite_phase`` in the ``rst_n`` domain is held during a core reset
        while the Lite port runs, and a self-toggling copy can come out of
@@ -123,7 +120,7 @@ planned. A run keeps the name given here when it is added.
      - ``lite_phase`` comes from the divider's toggle and is reset only
        with it.
      - ``+test=reset_core`` with ``rst_n`` alone during Lite traffic,
-       checking ``lite_phase`` against the ``clk_lite`` edges (planned)
+       checking ``lite_phase`` against the ``clk_lite`` edges
    * - 11
      - Budgeted at 45% of the ``clk_lite`` period, ``lite_phase`` would
        leave about 60 ps inside for a register on ``clk``.
@@ -138,7 +135,7 @@ planned. A run keeps the name given here when it is added.
      - medium
      - Narrow queue entries and compressed MAC products. The outline and
        the tree are sized from the first synthesized count.
-     - first-synthesis flop count per unit, recorded in runs/ (planned),
+     - first-synthesis flop count per unit, runs/01-first-synthesis.rst,
        and the cluster's clock insertion in sign-off timing (planned)
    * - 13
      - With no interlock, ``ADD r3`` followed directly by an ALU operation
@@ -150,7 +147,7 @@ planned. A run keeps the name given here when it is added.
        E1, as in the Interface specification, section Cluster pipeline.
      - ``+test=alu`` with dependent back-to-back operations,
        ``+test=enable`` with operations right after PUSH, ELSE, POP and
-       SETLEN, ``+test=memory`` with load-use (planned)
+       SETLEN, ``+test=memory`` with load-use
    * - 14
      - The rotator follows the adder, so ``ADD`` with a shift (A + (B << 4))
        cannot be done in one pass and shift-and-add takes two operations,
@@ -159,7 +156,6 @@ planned. A run keeps the name given here when it is added.
      - The ALU rotates and masks the B operand in E1 and adds in E2, so
        shift-and-add, EXTRACT and INSERT each take one pass.
      - ``+test=alu`` with ADD and SUB at every shift, EXTRACT and INSERT
-       (planned)
    * - 15
      - The top's IR analysis states no current for the four clusters. It
        would carry only the spine's cells and the eight 5.0 mW banks, and

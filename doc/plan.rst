@@ -31,12 +31,11 @@ with the three-input ALU. There the barrel rotator feeds the ALU's B input
 and the mask generator its C input, ahead of the add, so a shift-and-add or a
 field extract takes one pass.
 
-No synthesis or layout run has been made for this revision of the plan.
-Every size, count and margin below is computed from the plan's estimates and
-the ASAP7 abstracts, and is replaced by the figures of the first synthesis
-and the first layout runs, which runs/ records. Figures that rest on the
-fakeram SRAM models are estimates, because those models are typical-only
-abstracts.
+The sizes, counts and margins below were computed from the plan's
+estimates and the ASAP7 abstracts before the first synthesis. Section
+"Sizes after the first synthesis" gives the figures that replaced them, and
+runs/ records the runs. Figures that rest on the fakeram SRAM models are
+estimates, because those models are typical-only abstracts.
 
 Levels and sizes
 ----------------
@@ -63,6 +62,46 @@ parameter is ``LANES`` in ``kvpu_pkg``, planned at 8 and accepted from 4 to
 the value whose cluster cell count comes nearest 75,000. The sign-off
 command fits about 110,000 synthesized cells in one level, so a cluster
 that exceeded that at 4 lanes would be reported and not cut.
+
+Sizes after the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 8 lanes the cluster synthesized to 112,904 cells and 12,334 flops, about
+13,300 cells a lane, more than half of it in the MAC. LANES is therefore 5,
+which gives the count nearest 75,000. Throughput per lane is unchanged (two
+16-bit MACs per lane per cycle), and a unit-stride access of 5 lanes takes
+two bank cycles. The figures of the current placement follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Now
+   * - Cluster cells (synthesized)
+     - 75,000
+     - 65,708
+   * - Cluster flops
+     - 9,000 to 12,000
+     - 9,606
+   * - Top own cells (synthesized)
+     - 30,000
+     - 42,884
+   * - Cluster outline
+     - 176.9 by 110.7 um
+     - 180.02 by 112.55 um (1.599:1)
+   * - Spine height
+     - 146 um
+     - 146.3 um
+   * - Die
+     - 363.8 by 367.4 um
+     - 370.01 by 371.25 um
+
+The top's own logic is larger than planned because the crossbar, the
+dispatcher and the AXI4 port buffer requests and responses over round trips
+of 6 to 9 cycles across the spine, and ASAP7 has no enable flop. The
+outline grew with the flops that the timing fixes added in the MAC and ALU
+(runs/02-synthesis-5-lanes.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -323,8 +362,9 @@ outline is set from the first synthesized count.
 The four local banks stand in the middle of the core. Each bank's two
 macros are stacked in one column 84 um high, and the columns form two
 facing pairs (banks 0 and 1, banks 2 and 3) with their pin edges toward the
-crossbar logic between them. Lanes 0 to 3 are placed west of the banks and
-lanes 4 to 7 east. The queue, issue logic and block mover sit at the port
+crossbar logic between them. The first half of the lanes, rounded up, is
+placed west of the banks and the rest east (lanes 0 to 2 and 3 to 4 at 5
+lanes), and the banks stand where they split the free width in that ratio. The queue, issue logic and block mover sit at the port
 edge. Every SRAM input needs about 50 ps of hold in the macro model, so room
 for hold buffers is left at each pin edge (42 inputs per macro), or the
 macros are clocked early at the cost of address setup. Every cluster port
