@@ -535,9 +535,12 @@ word address select the bank and bits 10:3 the row. On the AXI4 port, byte
 address ``a`` lies in word ``a[14:4]``, byte ``a[3:0]``.
 
 Five masters share the banks: clusters 0 to 3 and the AXI4 port. Each bank
-grants one request a cycle, round robin among masters. A master's own
-requests are performed in its order. The order of requests from different
-masters to one word is free.
+grants one request a cycle, round robin among masters. Only each master's
+oldest request takes part in arbitration, and a bank grants it only when
+its response has room at the master, so a master's own requests are
+performed and answered in its order. A cluster's write is acknowledged once
+it is written in its bank. The order of requests from different masters to
+one word is free.
 
 AXI4 port
 ---------

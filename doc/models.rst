@@ -329,13 +329,15 @@ design's own sizes. The model's two banks stand for the four local banks
      - shared word 0 holds the old local words 0 to 3, and local words 0
        to 3 hold the new data afterwards
 
-Open points for the specification
+Differences from the specification
 ----------------------------------
 
-The Cluster pipeline section lists the waits in R and the E2 stall only.
-It should also state the range hold (Q to E1 hold, a bubble into E2), that
-the range compare in E1 includes a move in E2, that a second move waits in
-E2 under the E2 stall, and that a mover beat takes every local bank in one
-cycle. The Shared memory section should state that a cluster's write is
-acknowledged only once it is written in its bank, and that a bank grants a
-request only when its response has room at the master.
+The Interface specification now states that the range compare in E1
+covers a move in E2, that a second move waits in E2, that a mover beat
+takes every local bank in one cycle, that a cluster's write is acknowledged
+once it is written in its bank, and that a bank grants a request only when
+its response has room at the master. One difference stays. The
+specification and the RTL register the range compare's result into E2 and
+hold the operation there under the E2 stall, while the model holds it in E1
+with a bubble into E2. Both keep the order of memory operations, but the
+model does not check the E2 form of the hold.
