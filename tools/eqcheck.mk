@@ -10,6 +10,10 @@ EQCHECK_NETLIST_kvpu_top ?= $(call equiv_netlist,kvpu_top)
 EQCHECK_SCAN_kvpu_cluster ?= $(if $(filter $(BUILD)/kvpu_cluster/synth/synth.v,$(EQCHECK_NETLIST_kvpu_cluster)),0,1)
 EQCHECK_SCAN_kvpu_top ?= $(if $(filter $(BUILD)/kvpu_top/synth/synth.v,$(EQCHECK_NETLIST_kvpu_top)),0,1)
 
+# the top's chains end on the first cluster's scan_in pins once stitched; the proof joins them to the
+# scan_in port again, as the RTL has them
+EQCHECK_JOIN_kvpu_top := --connect u_cluster0.scan_in=scan_in
+
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder,
 # with its inputs one folder below
 EQCHECK_ROOT := $(shell realpath -m $(BUILD))
@@ -39,7 +43,7 @@ $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/eqcheck/inputs.sha256
 	  -o $$(work)/in/ref.v --findings $$(work)/in/ref.findings $$(SYNTH_FILES_$(1)) > $$(work)/ref.log 2>&1 \
 	  || { tail -n 20 $$(work)/ref.log; exit 1; }
 	$(if $(filter 1,$(EQCHECK_SCAN_$(1))),\
-	  python3 tools/eqcheck/remove_ports.py $(EQCHECK_NETLIST_$(1)) $$(work)/in/net.v $(1) scan_out,\
+	  python3 tools/eqcheck/remove_ports.py $(EQCHECK_JOIN_$(1)) $(EQCHECK_NETLIST_$(1)) $$(work)/in/net.v $(1) scan_out,\
 	  cp $(EQCHECK_NETLIST_$(1)) $$(work)/in/net.v)
 	if [ -d $(BUILD)/$(1)/synth/stages ]; then cp -r $(BUILD)/$(1)/synth/stages $$(work)/in/stages; fi
 	{ cat tools/eqcheck/$(1).yaml; \
