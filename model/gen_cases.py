@@ -149,6 +149,8 @@ class Script:
         self.entry(AXI_READ, self.axi_argument(length, size, burst, ident, flags), address)
         for index, (value, mask, resp) in enumerate(beats):
             if either is not None and index in either:
+                # the testbench compares both outcomes over the whole word
+                assert mask == FULL, f"read 0x{address:08x} beat {index}: undefined bytes {~mask & FULL:032x}"
                 self.entry(BEAT, resp | 4, a=either[index][0], b=either[index][1])
             else:
                 self.entry(BEAT, resp, a=value, b=mask)
@@ -474,6 +476,36 @@ def test_mac(s):
     s.mac(ref.SAD, 3, 4, ta=ref.U8, tb=ref.S8)
     s.accrd(13, ref.U8, sh=10)
     s.dump_registers(list(range(8, 14)))
+
+    s.phase("accumulate saturation of every narrow field, both signs")
+    # neighbouring fields saturate in opposite directions
+    s.movs(0, 0x807F807F)
+    s.movs(1, 0x7F807F80)
+    s.movs(2, 0xFFFFFFFF)
+    for source, first in ((0, 8), (1, 11)):
+        s.mac(ref.ACCSET, source, 2, ta=ref.S8, lit=15)
+        for _ in range(132):
+            s.mac(ref.MACC, source, 2, ta=ref.S8, tb=ref.U8)
+        s.accrd(first, ref.S8, sh=16)
+        s.accrd(first + 1, ref.S32, sh=8)
+        s.accrd(first + 2, ref.S32, sh=8, high=1)
+    s.dump_registers(list(range(8, 14)))
+
+    s.phase("accumulate saturation of both wide fields, both signs")
+    s.movs(3, 0x7FFFFFFF)
+    s.movs(4, 0x80000001)
+    s.movs(5, 0x80007FFF)
+    s.movs(6, 0x7FFF7FFF)
+    s.movs(7, 0x7FFF8000)
+    for high, low, multiplier, first in ((3, 4, 5, 8), (4, 3, 7, 12)):
+        s.mac(ref.ACCSET, high, low, ta=ref.S32, lit=8)
+        s.mac(ref.MACC, multiplier, 6, ta=ref.S16, tb=ref.S16)
+        s.accrd(first, ref.S32, sh=8)
+        s.accrd(first + 1, ref.S32, sh=8, high=1)
+        s.mac(ref.MACC, multiplier, 6, ta=ref.S16, tb=ref.S16)
+        s.accrd(first + 2, ref.S16, sh=24)
+        s.accrd(first + 3, ref.S32)
+    s.dump_registers(list(range(8, 16)))
 
     s.phase("back-to-back accumulate and read-out")
     s.init_registers(list(range(8)))
@@ -942,9 +974,10 @@ def test_axi(s):
         s.axi_read(target, length)
 
     s.phase("partial strobes racing a block move")
-    s.init_registers(list(range(4)))
-    for register in range(4):
-        s.store(register, 8 * register)
+    # every local word that the moves copy is written first
+    s.init_registers(list(range(8)))
+    for register in range(8):
+        s.store(register, ref.LANES * register)
     for trial, delay in enumerate([0, 8, 16, 17, 18, 19, 20, 21, 22, 23, 24, 40]):
         cluster = trial % 4
         shared = 1500 + 16 * trial
@@ -1201,6 +1234,27 @@ def test_reset_core(s):
     s.lite_read(ref.REG_CTRL, 0x5)
     s.lite_read(ref.REG_COUNT_OPS, s.model.count_ops)
     s.lite_write(ref.REG_CTRL, 0xF)
+    post_reset_checks(s)
+
+    s.phase("core reset while every cluster is busy with its error flag set")
+    s.enable(ref.POP)
+    s.move(ref.TO_SHARED, 0, 0, 512, 0xF)
+    s.wait(24)
+    s.lite_read(ref.REG_ERROR, 0xF, 0x1F)
+    s.lite_read(ref.REG_STATUS, 0xF, 0xF)
+    s.reset(1, 12, ctrl=0xF)
+    s.lite_read(ref.REG_STATUS, 0)
+
+    s.phase("cluster error flags rise again after the reset")
+    s.enable(ref.POP)
+    s.wait_idle()
+    s.lite_read(ref.REG_ERROR, 0xF, 0x1F)
+    s.lite_read(ref.REG_IRQ_STATUS, 0x2, 0x6)
+    s.enable(ref.CLEAR)
+    s.wait_idle()
+    s.lite_write(ref.REG_ERROR, 0x1F)
+    s.lite_write(ref.REG_IRQ_STATUS, 0x7)
+    s.lite_read(ref.REG_ERROR, 0)
     post_reset_checks(s)
 
 
