@@ -2,6 +2,7 @@
 
 POPPY_DIR ?= $(BUILD)/bench4
 POPPY_SEED ?= 1
+POPPY_THREADS ?= 4
 POPPY_TESTS ?= $(BENCH_TESTS)
 
 .PHONY: bench-4state
@@ -15,7 +16,7 @@ bench-4state: $(POPPY_DIR)/files.f
 	@status=0; \
 	for test in $(POPPY_TESTS); do \
 	  log=$(POPPY_DIR)/logs/$$test.log; \
-	  if poppy sim -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) \
+	  if poppy sim -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) --threads $(POPPY_THREADS) \
 	       +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
 	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS $$test"; \
