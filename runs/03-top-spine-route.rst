@@ -47,6 +47,13 @@ spine's middle.
      - 9 (7)
      - 2,048
      - +1.4
+   * - L
+     - placed cluster, 180.02 x 112.55
+     - 370.0 x 371.3
+     - centred
+     - 8 (6)
+     - 2,036
+     - +49.3
 
 The spine is 146 um high in every run. About 2,050 nets cross its middle,
 more than the plan's 1,500, because the request and response buses to the
@@ -57,7 +64,16 @@ channels, left the tracks above and below them free, and the overflow fell
 to 111 (run C). Moving the AXI4 pins off the power-strap tracks removed most
 of what was left (run K: 9 edges, 7 of them in the spine). The spine height
 of 146 um is therefore confirmed; the die follows the cluster outline and is
-frozen with it.
+frozen with it. Run L is the placement of runs/04-placement.rst (commit
+94d4195, ``make spine-route-top``); its overflow lies on M6 at the
+tightest spot of the spine (228 um, 139 um), 8 edges of 8,000,543 tracks.
+
+::
+
+   die               370.008 x 371.250 um
+   spine             112.549 to 258.701 um, 146.152 um high
+   overflow          8 total, 6 in the spine, 8 congested gcell edges
+   nets crossing the middle of the spine: 2036
 
 Worst func paths of run K (SS, 5% derates, uncertainty): ``axi_rready`` into
 the read counters and the 128-bit read-data enable of ``u_axi_port``

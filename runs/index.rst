@@ -62,6 +62,15 @@ overflow of the detailed router and DRC wait for routing.
      - 9
      -
      - 369.9 x 374.5 um
+   * - 03-top-spine-route, run L
+     - top
+     - global route
+     - +49.3 (func)
+     - 0
+     -
+     - 8
+     -
+     - 370.01 x 371.25 um
    * - 04-placement
      - cluster, 5 lanes
      - placement
