@@ -665,7 +665,8 @@ because their drops add.
 
 The macro powers are the specification's assumptions, and every drop that
 rests on them is an estimate. The logic power of each level comes from the
-sustained workload run (``+test=workload``), which has not been run yet. In
+activity of the sustained workload run (``+test=workload``) in the sign-off
+power check, which has not been run on a routed level yet. In
 the top's analysis, each cluster's power from that run is applied at its M6
 supply pins, for revision A and revision B. Without it the top would carry
 only its own current and report too little drop.
