@@ -472,9 +472,8 @@ first completes. The local addresses of a younger load or store are
 compared in E1 with the whole row range of the move in E2, or else of the
 running move (rows R to R+n-1, modulo 512). If any lane's address falls in
 it, the operation waits in E2 until the move completes (for a move to shared
-memory, until its last acknowledgement). A move to shared memory sends at
-most one beat every two cycles, and a move from shared memory keeps at most
-four reads in flight.
+memory, until its last acknowledgement). A move from shared memory keeps
+at most four reads in flight.
 
 Cluster ports
 -------------
@@ -519,6 +518,11 @@ Cluster ports use a registered-ready handshake. A transfer is made in each
 cycle in which valid is high. The sender may raise valid in cycle t+1 only
 if ready was high in cycle t, so both signals come straight from registers
 at both ends. Responses come back in the order of the requests.
+A cluster's outputs ``op_ready``, ``smem_req_valid``, ``smem_rsp_ready``,
+``status_busy`` and ``status_error`` are low from the third rising edge of
+``clk`` after its ``rst_n`` falls until the reset is released, and while
+``rst_n`` is low the cluster takes no operation or response.
+
 ``status_busy`` is low only when the queue and pipeline are empty, no block
 move runs and every shared-memory write has been acknowledged. It rises 2
 cycles after the cluster takes an operation, and no later than 4, because the top's

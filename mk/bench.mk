@@ -40,20 +40,35 @@ $(BENCH_BINARY): $(BENCH_SOURCES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
 		--top-module $(BENCH_TOP) -j $(BENCH_BUILD_JOBS) --Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES)
 
+# the cluster's own testbench, on its ports alone
+CLUSTER_BENCH_TOP := kvpu_cluster_tb
+CLUSTER_BENCH_TESTS := sanity reset
+CLUSTER_BENCH_SOURCES := $(BENCH_RTL) $(BENCH_ICG_MODEL) tb/kvpu_cluster_tb.sv
+CLUSTER_BENCH_BINARY := $(BENCH_DIR)/cluster_obj/V$(CLUSTER_BENCH_TOP)
+
+$(CLUSTER_BENCH_BINARY): $(CLUSTER_BENCH_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
+		--top-module $(CLUSTER_BENCH_TOP) -j $(BENCH_BUILD_JOBS) --Mdir $(BENCH_DIR)/cluster_obj $(CLUSTER_BENCH_SOURCES)
+
 # each run passes when its log ends with BENCH PASS, ahead of the simulator's own
 # closing report, and holds no failure or error
-bench: $(BENCH_BINARY)
+BENCH_RUNS := $(addprefix top/,$(BENCH_TESTS)) $(addprefix cluster/,$(CLUSTER_BENCH_TESTS))
+
+bench: $(BENCH_BINARY) $(CLUSTER_BENCH_BINARY)
 	@mkdir -p $(BENCH_DIR)/logs
 	@status=0; \
-	for test in $(BENCH_TESTS); do \
-		log=$(BENCH_DIR)/logs/$$test.log; \
+	for run in $(BENCH_RUNS); do \
+		test=$${run#*/}; \
+		if [ $${run%%/*} = top ]; then binary=$(BENCH_BINARY); log=$(BENCH_DIR)/logs/$$test.log; name=$$test; \
+		else binary=$(CLUSTER_BENCH_BINARY); log=$(BENCH_DIR)/logs/cluster_$$test.log; name=$$run; fi; \
 		start=$$(date +%s.%N); \
-		code=0; $(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || code=$$?; \
+		code=0; $$binary +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 			! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
 			result=pass; else result=FAIL; status=1; fi; \
-		printf "%-12s %-5s %6.2f s  %s\n" $$test $$result $$seconds "$$(grep -h '^FIGURE [a-z_]*per' $$log | tr '\n' ' ')"; \
+		printf "%-14s %-5s %6.2f s  %s\n" $$name $$result $$seconds \
+			"$$(grep -h -e '^FIGURE [a-z_]*per' -e '^MISS' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$status
 

@@ -44,6 +44,12 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the cluster on its own ports: reset in mid-move, and a short sanity sequence
+[[extra_bench]]
+top = "kvpu_cluster_tb"
+files = ["tb/kvpu_cluster_tb.sv"]
+plusargs = ["+test=sanity", "+test=reset"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
