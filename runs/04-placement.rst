@@ -3,8 +3,8 @@ Placement of both levels at full size
 
 Runs: ``make place-cluster abstract-cluster timing-view-cluster`` and then
 ``make place-top timing-func-top`` on commit 94d4195, from a clean checkout
-(8 threads, seed 1), as CI runs them. A repeat on the same inputs gave the
-same figures. Timing is setup at SS with placement parasitics, 5% derates,
+(8 threads, seed 1), as CI runs them. The CI run of commit 593467a
+(runs/05-ci-run.rst) gave the same figures. Timing is setup at SS with placement parasitics, 5% derates,
 the SDC's uncertainty and ideal clocks; hold waits for the clock tree.
 
 .. list-table::

@@ -89,3 +89,12 @@ overflow of the detailed router and DRC wait for routing.
      -
      -
      - 370.01 x 371.25 um, 50,223 cells
+   * - 05-ci-run
+     - both
+     - placement, early sign-off, bench and mutants
+     - +15.0 cluster, +49.3 top
+     - 0
+     -
+     -
+     -
+     - as 04-placement
