@@ -143,3 +143,55 @@ test-check-floorplan:
 	@diff -u $(FLOORPLAN_BAD_CASE)/expected_failures.txt $(FLOORPLAN_BAD_OUT).fails \
 	  || { echo "check_floorplan failed otherwise than expected"; exit 1; }
 	@echo "check_floorplan failed as expected"
+
+# clock tree and global route of a level, from its placement; the stage's
+# settings and hooks sit in flow/LEVEL/cts, whose config.mk takes in the
+# level's own
+# $(1) level, $(2) short name used in the targets
+define pnr_route_level
+
+$(1)_CTS_CONFIG = $$(KVPU_ROOT)/flow/$(1)/cts/config.mk
+$(1)_CTS_FILES = $$(filter-out %/picture.tcl, \
+  $$(sort $$(wildcard $$(KVPU_ROOT)/flow/$(1)/cts/*.tcl $$(KVPU_ROOT)/flow/$(1)/cts/*.mk)))
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it,
+# so the bound is the sign-off window for the port registers, 30 ps about
+# the mean arrival. CTS_ARGS replaces the flow's own flags, so the cell list
+# is repeated here.
+$(1)_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -buf_list $$$$(CTS_BUF_LIST) -max_skew 30
+
+$(1)_ORFS_ROUTE = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$($(1)_CTS_CONFIG) WORK_HOME=$$($(1)_WORK) KVPU_ROOT=$$(KVPU_ROOT) \
+  OPENROAD_EXE=$$(PNR_EXE) NUM_CORES=$$(PNR_CORES) OR_SEED=$$(PNR_SEED) PNR_SEED=$$(PNR_SEED) \
+  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) \
+  CTS_ARGS='$$($(1)_CTS_ARGS)' $$($(1)_EXTRA)
+
+$$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place.hash pnr-always
+	$$(call pnr_stamp,$$@,$$< $$($(1)_CTS_FILES),$$($(1)_SETTINGS) cts_args=$$($(1)_CTS_ARGS))
+
+$$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.hash $$($(1)_STAMPS)/place.done
+	$$($(1)_ORFS_ROUTE) do-4_1_cts do-4_cts
+	LAYOUT_DB=$$($(1)_RESULTS)/4_cts.odb LAYOUT_DEF=$$($(1)_RESULTS)/4_cts.def \
+	  LAYOUT_VERILOG=$$($(1)_RESULTS)/4_cts.v $$($(1)_WRITE_DEF)
+	touch $$@
+
+$$($(1)_STAMPS)/groute.hash: $$($(1)_STAMPS)/cts.hash pnr-always
+	$$(call pnr_stamp,$$@,$$<,$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/groute.done: $$($(1)_STAMPS)/groute.hash $$($(1)_STAMPS)/cts.done
+	$$($(1)_ORFS_ROUTE) do-5_1_grt
+	LAYOUT_DB=$$($(1)_RESULTS)/5_1_grt.odb LAYOUT_DEF=$$($(1)_RESULTS)/5_1_grt.def $$($(1)_WRITE_DEF)
+	touch $$@
+
+.PHONY: cts-$(2) groute-$(2) pictures-cts-$(2)
+cts-$(2): $$($(1)_STAMPS)/cts.done
+groute-$(2): $$($(1)_STAMPS)/groute.done
+
+# the placement after the tree, with the clock nets marked
+pictures-cts-$(2): $$($(1)_STAMPS)/cts.done
+	LAYOUT_LEFS="$$$$($$($(1)_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$$($(1)_RESULTS)/4_cts.def LAYOUT_PICTURES=$$($(1)_REPORTS)/pictures \
+	QT_QPA_PLATFORM=offscreen $$(LAYOUT_VIEWER) -exit -no_init $$(KVPU_ROOT)/flow/$(1)/cts/picture.tcl
+
+endef
+
+$(eval $(call pnr_route_level,kvpu_cluster,cluster))
