@@ -98,3 +98,12 @@ overflow of the detailed router and DRC wait for routing.
      -
      -
      - as 04-placement
+   * - 06-cluster-clock-tree
+     - cluster
+     - clock tree, global route
+     - +13.1
+     - 0
+     - +10.0 at FF
+     - 248 edges over adjusted capacity, none short
+     - not routed
+     - 72,695 cells
