@@ -518,30 +518,68 @@ module kvpu_axi_port
   end
 
   // read data channel
-  logic r_load;
+  // A two-entry output stage: the port register and a skid register behind
+  // it. A beat leaves the buffers whenever the skid register is empty, which
+  // is registered state, so axi_rready steers only the stage and reaches no
+  // counter or pointer in its arrival cycle (the setup slack that the
+  // revision B budget needs on the AXI4 inputs).
+  logic         r_load;
+  logic         r_take;
+  logic         r_skid_valid;
+  logic [3:0]   r_skid_id;
+  logic         r_skid_last;
+  logic [1:0]   r_skid_resp;
+  logic [127:0] r_skid_data;
+  logic [3:0]   r_beat_id;
+  logic         r_beat_last;
+  logic [1:0]   r_beat_resp;
+  logic [127:0] r_beat_data;
 
-  assign r_load = (!axi_rvalid || axi_rready) && order_count != 5'd0 && (order_head.decerr || read_count != 4'd0);
+  assign r_load = !r_skid_valid && order_count != 5'd0 && (order_head.decerr || read_count != 4'd0);
+  assign r_take = axi_rvalid && axi_rready;
   assign order_pop = r_load;
   assign read_data_pop = r_load && !order_head.decerr;
+  assign r_beat_id = order_head.id;
+  assign r_beat_last = order_head.last;
+  assign r_beat_resp = order_head.decerr ? RESP_DECERR : RESP_OKAY;
+  assign r_beat_data = order_head.decerr ? 128'd0 : read_entries[read_read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rvalid <= 1'b0;
+      r_skid_valid <= 1'b0;
     end else begin
-      if (r_load) begin
-        axi_rvalid <= 1'b1;
-      end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+      if (!axi_rvalid || r_take) begin
+        axi_rvalid <= r_skid_valid || r_load;
+        r_skid_valid <= 1'b0;
+      end else if (r_load) begin
+        r_skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (r_load) begin
-      axi_rid <= order_head.id;
-      axi_rlast <= order_head.last;
-      axi_rresp <= order_head.decerr ? RESP_DECERR : RESP_OKAY;
-      axi_rdata <= order_head.decerr ? 128'd0 : read_entries[read_read_pointer];
+    if (!axi_rvalid || r_take) begin
+      if (r_skid_valid) begin
+        axi_rid <= r_skid_id;
+        axi_rlast <= r_skid_last;
+        axi_rresp <= r_skid_resp;
+        axi_rdata <= r_skid_data;
+      end else if (r_load) begin
+        axi_rid <= r_beat_id;
+        axi_rlast <= r_beat_last;
+        axi_rresp <= r_beat_resp;
+        axi_rdata <= r_beat_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rvalid && !axi_rready && r_load) begin
+      r_skid_id <= r_beat_id;
+      r_skid_last <= r_beat_last;
+      r_skid_resp <= r_beat_resp;
+      r_skid_data <= r_beat_data;
     end
   end
 
@@ -576,7 +614,10 @@ module kvpu_axi_port
   assign write_last = write_remaining == 8'd0;
   assign write_full = w_head_full;
   assign write_response_done = response_valid && response_tag;
-  assign b_load = write_state == WRITE_DRAIN && write_pending == 5'd0 && (!axi_bvalid || axi_bready);
+  // a response waits for the port register to empty, so that axi_bready
+  // clears only axi_bvalid and reaches no state of the write path in its
+  // arrival cycle (revision B budget)
+  assign b_load = write_state == WRITE_DRAIN && write_pending == 5'd0 && !axi_bvalid;
   assign aw_pop = write_state == WRITE_IDLE && aw_count != 3'd0;
 
   // aw_pop also enables every burst register, so the count and ready take the same pop through
