@@ -42,7 +42,11 @@ set x3 [fp_snap [expr { $x2 + $width + $channel }] $site]
 # flush with the south edge, so that no short row strip is left below them;
 # 2.16 um keeps the M4 pins on track and the macros on the row grid
 set y0 [fp_snap_up $core_ly 2.16]
-if { $y0 + 2 * $height > $core_uy || $x0 < $core_lx || $x3 + $width > $core_ux } {
+# the pair of a bank stands 2.16 um apart: abutting, the upper macro's lowest
+# M4 pin lay 48 nm from the lower one's obstruction, and the router could
+# reach it only against the spacing rule
+set pair_gap 2.16
+if { $y0 + 2 * $height + $pair_gap > $core_uy || $x0 < $core_lx || $x3 + $width > $core_ux } {
   utl::error FLW 913 "the banks do not fit in the core ($core_lx $core_ly $core_ux $core_uy)"
 }
 
@@ -62,6 +66,6 @@ foreach bank $bank_ids column $columns {
   set y $y0
   foreach inst [concat $low $high] {
     fp_place_macro $inst $x $y $orient
-    set y [expr { $y + $height }]
+    set y [expr { $y + $height + $pair_gap }]
   }
 }

@@ -1,0 +1,6 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../cts/config.mk
+
+# detailed route and final database
+# The SRAMs have no layout in the kit; the GDS keeps them as empty cells and
+# sign-off takes them as black boxes.
+export GDS_ALLOW_EMPTY = fakeram.*
