@@ -32,7 +32,7 @@ $(1)_STAMPS = $$($(1)_WORK)/stamps
 $(1)_CONFIG = $$(KVPU_ROOT)/flow/$(1)/config.mk
 $(1)_NETLIST ?= $$(BUILD)/$(1)/synth/synth.v
 $(1)_SDC ?= $$(firstword $$(wildcard $$(KVPU_ROOT)/constraints/$(1)_flow.sdc) $$(KVPU_ROOT)/constraints/$(1)_func.sdc)
-$(1)_LAYOUT_FILES = $$(filter-out %/save_picture.tcl %/write_abstract.tcl %/write_def.tcl, \
+$(1)_LAYOUT_FILES = $$(filter-out %/save_picture.tcl %/write_abstract.tcl %/write_def.tcl %/write_routed_view.tcl, \
   $$(sort $$(wildcard $$(KVPU_ROOT)/flow/scripts/*.tcl $$(KVPU_ROOT)/flow/scripts/*.py \
   $$(KVPU_ROOT)/flow/$(1)/*.tcl))) $$($(1)_CONFIG)
 $(1)_SETTINGS = seed=$$(PNR_SEED) cores=$$(PNR_CORES) pnr=$$(PNR_EXE) $$($(1)_EXTRA)
@@ -185,6 +185,66 @@ $$($(1)_STAMPS)/groute.done: $$($(1)_STAMPS)/groute.hash $$($(1)_STAMPS)/cts.don
 .PHONY: cts-$(2) groute-$(2) pictures-cts-$(2)
 cts-$(2): $$($(1)_STAMPS)/cts.done
 groute-$(2): $$($(1)_STAMPS)/groute.done
+
+# detailed route, fill cells, the final database and its GDS; the stage's own
+# settings sit in flow/LEVEL/route, whose config.mk takes in the tree's
+$(1)_ROUTE_CONFIG = $$(KVPU_ROOT)/flow/$(1)/route/config.mk
+$(1)_ROUTE_FILES = $$(sort $$(wildcard $$(KVPU_ROOT)/flow/$(1)/route/*.tcl $$(KVPU_ROOT)/flow/$(1)/route/*.mk))
+$(1)_ORFS_FINAL = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$($(1)_ROUTE_CONFIG) WORK_HOME=$$($(1)_WORK) KVPU_ROOT=$$(KVPU_ROOT) \
+  OPENROAD_EXE=$$(PNR_EXE) NUM_CORES=$$(PNR_CORES) OR_SEED=$$(PNR_SEED) PNR_SEED=$$(PNR_SEED) \
+  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $$($(1)_EXTRA)
+
+$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/groute.hash pnr-always
+	$$(call pnr_stamp,$$@,$$< $$($(1)_ROUTE_FILES),$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash $$($(1)_STAMPS)/groute.done
+	$$($(1)_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route.hash pnr-always
+	$$(call pnr_stamp,$$@,$$<,$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.hash $$($(1)_STAMPS)/route.done
+	$$($(1)_ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$($(1)_ORFS_FINAL) do-gds
+	touch $$@
+
+# the hand-off: DEF, GDS, netlist and abstract of the final database, and a
+# timing view and parasitics for each corner, each corner in a session of its
+# own (with several corners loaded, every view gets the slow clock-to-output);
+# set_driving_cell is left out of the views' SDC, because it would count into
+# every arc
+$(1)_FINAL = $$(KVPU_ROOT)/build/$(1)/final
+$(1)_VIEW_CORNERS ?= slow typical fast
+$(1)_VIEW_SCRIPT = $$(KVPU_ROOT)/flow/scripts/write_routed_view.tcl
+
+$$($(1)_STAMPS)/handoff.hash: $$($(1)_STAMPS)/final.hash pnr-always
+	$$(call pnr_stamp,$$@,$$< $$($(1)_VIEW_SCRIPT) $$(KVPU_ROOT)/flow/scripts/write_abstract.tcl,$$($(1)_SETTINGS))
+
+$$($(1)_STAMPS)/handoff.done: $$($(1)_STAMPS)/handoff.hash $$($(1)_STAMPS)/final.done
+	rm -rf $$($(1)_FINAL)
+	mkdir -p $$($(1)_FINAL)
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_FINAL)/$(1).def
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/6_final.sdc > $$($(1)_FINAL)/$(1)_view.sdc
+	LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb LAYOUT_LEF=$$($(1)_FINAL)/$(1).lef \
+	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/scripts/write_abstract.tcl
+	for corner in $$($(1)_VIEW_CORNERS); do \
+	  libs="$$$$($$($(1)_ORFS_FINAL) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+	  VIEW_LIBS="$$$$libs" VIEW_SDC=$$($(1)_FINAL)/$(1)_view.sdc VIEW_RC=$$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  VIEW_RCX=$$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEW_NAME=$(1)_$$$$corner \
+	  VIEW_LIB=$$($(1)_FINAL)/$(1)_$$$$corner.lib VIEW_SPEF=$$($(1)_FINAL)/$(1)_$$$$corner.spef \
+	  LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb \
+	    $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$($(1)_VIEW_SCRIPT) || exit 1; \
+	done
+	touch $$@
+
+.PHONY: route-$(2) final-$(2) handoff-$(2)
+route-$(2): $$($(1)_STAMPS)/route.done
+final-$(2): $$($(1)_STAMPS)/final.done
+handoff-$(2): $$($(1)_STAMPS)/handoff.done
 
 # the placement after the tree, with the clock nets marked
 pictures-cts-$(2): $$($(1)_STAMPS)/cts.done
