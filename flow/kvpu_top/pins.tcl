@@ -96,8 +96,12 @@ proc spread_pins {names edge layer from to} {
       bottom {set location [list $centre $inset]}
       right {set location [list [expr {double([$die xMax]) / $dbu - $inset}] $centre]}
     }
-    place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list $width [expr {2 * $inset}]]
+    # the pin runs along its layer's direction, off the edge into the die
+    set size [list $width [expr {2 * $inset}]]
+    if {$edge eq "right"} {
+      set size [list [expr {2 * $inset}] $width]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
   }
 }
