@@ -117,7 +117,9 @@ def read_def(path):
     nets = {}
     for statement in def_statements(text, "NETS"):
         name = unescape(statement.split()[1])
-        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        # the connections come before the first option, ahead of any routed points
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     design["nets"] = nets
     return design
 
@@ -205,8 +207,11 @@ class Checker:
                         "CORE_UTILIZATION %s, target %s" % (setting, target["start_utilization_pct"]))
 
         # area inside the rows' outline only, as a top's blocks may stand outside it
+        # filler and decap cells of a routed layout are no part of the logic
         area = 0.0
         for component in self.design["components"].values():
+            if component["master"].startswith(("FILLER", "DECAP")):
+                continue
             bx0, by0, bx1, by1 = self.box(component)
             area += max(0.0, min(bx1, ux) - max(bx0, lx)) * max(0.0, min(by1, uy) - max(by0, ly))
         utilization = area / ((ux - lx) * (uy - ly))
@@ -280,6 +285,30 @@ class Checker:
                 narrow.append("%s %.2f um" % (name, room))
         self.result(not narrow, "macros.pin_channel",
                     "pin edges need %.2f um clear%s" % (target["pin_channel_um"], "; " + ", ".join(narrow[:4]) if narrow else ""))
+
+    def check_channels(self):
+        target = self.targets.get("channels")
+        if target is None:
+            self.lines.append("SKIP channels: the level has no blocks side by side")
+            return
+        blocks = {n: self.box(c) for n, c in self.design["components"].items()
+                  if fnmatch.fnmatchcase(c["master"], target["master"])}
+        self.result(len(blocks) >= 2, "channels.blocks", "%d %s" % (len(blocks), target["master"]))
+        widths = []
+        for name, (x0, y0, x1, y1) in sorted(blocks.items()):
+            east = [ox0 - x1 for other, (ox0, oy0, ox1, oy1) in blocks.items()
+                    if other != name and ox0 >= x1 and oy0 < y1 and oy1 > y0]
+            north = [oy0 - y1 for other, (ox0, oy0, ox1, oy1) in blocks.items()
+                     if other != name and oy0 >= y1 and ox0 < x1 and ox1 > x0]
+            for gaps in (east, north):
+                if gaps:
+                    widths.append((min(gaps), name))
+        wide = ["%s %.2f um" % (name, width) for width, name in sorted(widths, reverse=True)
+                if width > target["max_um"] + 1e-6]
+        self.result(bool(widths) and not wide, "channels.width",
+                    "%d channels, widest %.2f um, allowed %.2f um%s" %
+                    (len(widths), max(w for w, _ in widths) if widths else 0.0, target["max_um"],
+                     "; too wide beside " + ", ".join(wide[:4]) if wide else ""))
 
     def check_routing(self):
         target = self.targets["routing"]
@@ -414,7 +443,8 @@ class Checker:
                     (len(plain), target["non_scan_allowed"], " (%s)" % ", ".join(plain[:3]) if plain else ""))
 
     def run(self):
-        for step in (self.check_outline, self.check_pins, self.check_macros, self.check_routing, self.check_scan):
+        for step in (self.check_outline, self.check_pins, self.check_macros, self.check_channels,
+                     self.check_routing, self.check_scan):
             step()
         return self.lines
 
