@@ -228,6 +228,7 @@ $$($(1)_STAMPS)/handoff.done: $$($(1)_STAMPS)/handoff.hash $$($(1)_STAMPS)/final
 	cp $$($(1)_RESULTS)/6_final.def $$($(1)_FINAL)/$(1).def
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_FINAL)/$(1).spef
 	grep -v '^set_driving_cell' $$($(1)_RESULTS)/6_final.sdc > $$($(1)_FINAL)/$(1)_view.sdc
 	LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb LAYOUT_LEF=$$($(1)_FINAL)/$(1).lef \
 	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/scripts/write_abstract.tcl
@@ -241,7 +242,16 @@ $$($(1)_STAMPS)/handoff.done: $$($(1)_STAMPS)/handoff.hash $$($(1)_STAMPS)/final
 	done
 	touch $$@
 
-.PHONY: route-$(2) final-$(2) handoff-$(2)
+# the floorplan, channel and scan targets held again on the routed layout
+check-final-$(2): $$($(1)_STAMPS)/handoff.done
+	$$(FLOW_PYTHON) $$(KVPU_ROOT)/scripts/check_floorplan.py \
+	  --def $$($(1)_FINAL)/$(1).def \
+	  $$$$(for lef in $$$$($$($(1)_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //'); do echo --lef $$$$lef; done) \
+	  --config $$($(1)_CONFIG) --targets $$(KVPU_ROOT)/flow/$(1)/targets.json \
+	  --report $$($(1)_REPORTS)/check_final.rpt
+	$$(FLOW_PYTHON) $$(KVPU_ROOT)/scripts/vt_share.py $$($(1)_FINAL)/$(1).def
+
+.PHONY: route-$(2) final-$(2) handoff-$(2) check-final-$(2)
 route-$(2): $$($(1)_STAMPS)/route.done
 final-$(2): $$($(1)_STAMPS)/final.done
 handoff-$(2): $$($(1)_STAMPS)/handoff.done

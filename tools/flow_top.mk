@@ -3,19 +3,24 @@
 TOP_SCRATCH = $(KVPU_ROOT)/build/flow_top
 TOP_STUB = $(KVPU_ROOT)/flow/kvpu_top/cluster_stub.py
 
-# The cluster's abstract and timing views are used once the cluster flow has
-# written them; until then a stand-in of the planned outline, with the port
-# budgets as its timing.
+# The cluster's views: those of the routed cluster once its hand-off is
+# written, else the estimates from its placement, else a stand-in of the
+# planned outline, with the port budgets as its timing.
+CLUSTER_FINAL = $(KVPU_ROOT)/build/kvpu_cluster/final
 CLUSTER_RESULTS = $(KVPU_ROOT)/build/kvpu_cluster/results/asap7/kvpu_cluster/base
-cluster_view = $(if $(wildcard $(CLUSTER_RESULTS)/$(1)),$(CLUSTER_RESULTS)/$(1),$(TOP_SCRATCH)/$(2))
-TOP_CLUSTER_LEF ?= $(call cluster_view,kvpu_cluster.lef,kvpu_cluster.lef)
-TOP_CLUSTER_SLOW_LIB ?= $(call cluster_view,kvpu_cluster_slow_estimate.lib,kvpu_cluster_slow.lib)
-TOP_CLUSTER_FAST_LIB ?= $(call cluster_view,kvpu_cluster_fast_estimate.lib,kvpu_cluster_fast.lib)
+cluster_view = $(firstword $(wildcard $(CLUSTER_FINAL)/$(1) $(CLUSTER_RESULTS)/$(2)) $(TOP_SCRATCH)/$(3))
+TOP_CLUSTER_LEF ?= $(call cluster_view,kvpu_cluster.lef,kvpu_cluster.lef,kvpu_cluster.lef)
+TOP_CLUSTER_SLOW_LIB ?= $(call cluster_view,kvpu_cluster_slow.lib,kvpu_cluster_slow_estimate.lib,kvpu_cluster_slow.lib)
+TOP_CLUSTER_TYPICAL_LIB ?= $(call cluster_view,kvpu_cluster_typical.lib,kvpu_cluster_typical_estimate.lib,kvpu_cluster_slow.lib)
+TOP_CLUSTER_FAST_LIB ?= $(call cluster_view,kvpu_cluster_fast.lib,kvpu_cluster_fast_estimate.lib,kvpu_cluster_fast.lib)
 
 kvpu_top_EXTRA = CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_SLOW_LIB=$(TOP_CLUSTER_SLOW_LIB) \
-  CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) $(if $(SPINE_HEIGHT),SPINE_HEIGHT=$(SPINE_HEIGHT))
+  CLUSTER_TYPICAL_LIB=$(TOP_CLUSTER_TYPICAL_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) $(if $(SPINE_HEIGHT),SPINE_HEIGHT=$(SPINE_HEIGHT))
 
 $(eval $(call pnr_level,kvpu_top,top))
+# the top is the last level: no timing views of its own
+kvpu_top_VIEW_CORNERS =
+$(eval $(call pnr_route_level,kvpu_top,top))
 
 # the outline script and the cluster's views shape the floorplan too
 kvpu_top_LAYOUT_FILES += $(KVPU_ROOT)/flow/kvpu_top/outline.py $(TOP_CLUSTER_LEF) \
