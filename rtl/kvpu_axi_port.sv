@@ -508,8 +508,18 @@ module kvpu_axi_port
     end
   end
 
+  // the assertions judge only once the reset has acted, because the reset
+  // pipeline leaves registers at their power-up values for its first edges
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_data_push && read_count == 4'(READ_SLOTS)));
       assert (!(aw_push && aw_count == 3'd4));
       assert (!(w_push && w_count == 3'd4));

@@ -92,8 +92,18 @@ module kvpu_dispatch
 
   assign op_waiting = (link_count != 3'd0) || link_push;
 
+  // the assertions judge only once the reset has acted, because the reset
+  // pipeline leaves registers at their power-up values for its first edges
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(link_push && link_count == 3'(LINK_DEPTH)));
     end
   end
@@ -202,7 +212,7 @@ module kvpu_dispatch
     assign cluster_op_data[k][127:OP_USED_BITS] = '0;
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(middle_valid[k] && count == 4'(QUEUE_SLOTS)));
       end
     end

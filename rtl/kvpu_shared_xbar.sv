@@ -30,6 +30,17 @@ module kvpu_shared_xbar
   output logic [2:0]   cluster_grants
 );
 
+  // the assertions judge only once the reset has acted, because the reset
+  // pipeline leaves registers at their power-up values for its first edges
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+
   localparam int MASTERS = 5;
   localparam int AXI_MASTER = 4;
   localparam int REQUEST_SLOTS = SHARED_REQUEST_SLOTS;
@@ -174,7 +185,7 @@ module kvpu_shared_xbar
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(rsp_middle_valid && rsp_count == 4'(RESPONSE_SLOTS)));
       end
     end
@@ -259,7 +270,7 @@ module kvpu_shared_xbar
     assign head_bank[m] = entry_bank[read_pointer];
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(arrive_valid[m] && count == 3'(REQUEST_SLOTS)));
       end
     end
