@@ -5,7 +5,7 @@ KVPU_CTS = $(KVPU_FLOW)/kvpu_cluster/cts
 # clock tree
 # the SDC is sourced again once the tree stands, so that the port delays count
 # from the registers' mean clock arrival; the flow has dropped SDC_FILE by then
-export KVPU_CLUSTER_SDC := $(SDC_FILE)
+export KVPU_LEVEL_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(KVPU_CTS)/pre_cts.tcl
 export POST_CTS_TCL = $(KVPU_CTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
