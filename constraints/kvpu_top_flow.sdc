@@ -28,10 +28,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # AXI4 port and operation link
+# The layout is built to the revision B budgets (AXI4 52% both ways, link
+# inputs 50%), so that revision A leaves the setup slack that the ECO needs
+# on these paths. Sign-off times revision A at 40% in the func mode.
 set outside [at_mean_arrival clk]
-set inputs [get_ports {axi_* op_*} -filter "direction == input"]
-set outputs [get_ports {axi_* op_*} -filter "direction == output"]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $inputs
+set inputs [get_ports axi_* -filter "direction == input"]
+set outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$outside -max [expr {0.52 * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.52 * $period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set inputs [get_ports op_* -filter "direction == input"]
+set outputs [get_ports op_* -filter "direction == output"]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.40 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs

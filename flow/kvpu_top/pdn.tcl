@@ -18,7 +18,9 @@ add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {4.32} -offset {1.504}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+# each net's M9 straps repeat every 14.4 um, the bump pad less one strap, so
+# that every pad of the bump array covers a strap of its own net
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {14.4} -offset {4.0}
 
 # Cut pitches above M6 follow the kit's via spacing: the default arrays put
 # V6 cuts 34 nm apart where 45 are needed, and V8 arrays fail the GDS wire

@@ -34,9 +34,12 @@ proc port_names {patterns} {
 
 # Pins are spread by hand on the layer's tracks: the pin placer finds no free
 # slot along an edge that the clusters cover, although they block only M1 to
-# M6. Tracks under the layer's power straps, and a pitch either side, are
-# skipped. A pin there needs a jog on the layer beside it, which over a
-# cluster has no room and overflowed at every M7 strap along the north edge.
+# M6. Tracks under the layer's power straps and under the via stacks that
+# cross the layer, and two pitches either side, are skipped. A pin there
+# needs a jog on the layer beside it, which over a cluster has no room: it
+# overflowed at every M7 strap along the north edge, and where a stack onto a
+# cluster's M6 strap stood on the pin's track, the router jogged on M6 inside
+# the cluster.
 proc free_tracks {layer from to along_x} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -49,13 +52,22 @@ proc free_tracks {layer from to along_x} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {$layer ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+            continue
+          }
+        } elseif {[[$box getTechLayer] getName] ne $layer} {
           continue
         }
+        set margin [expr {2 * $pitch}]
         if {$along_x} {
-          lappend blocked [list [expr {double([$box xMin]) / $dbu - $pitch}] [expr {double([$box xMax]) / $dbu + $pitch}]]
+          lappend blocked [list [expr {double([$box xMin]) / $dbu - $margin}] [expr {double([$box xMax]) / $dbu + $margin}]]
         } else {
-          lappend blocked [list [expr {double([$box yMin]) / $dbu - $pitch}] [expr {double([$box yMax]) / $dbu + $pitch}]]
+          lappend blocked [list [expr {double([$box yMin]) / $dbu - $margin}] [expr {double([$box yMax]) / $dbu + $margin}]]
         }
       }
     }
