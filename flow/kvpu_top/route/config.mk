@@ -6,3 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../cts/config.mk
 # black boxes.
 export ADDITIONAL_GDS = $(KVPU_ROOT)/build/kvpu_cluster/final/kvpu_cluster.gds
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# hold repair on the routed database, where extracted parasitics read worse
+# than the global route's estimates
+export ECO_HOLD_MARGIN = 2
