@@ -2,9 +2,10 @@
 # Any netlist but the synthesized one is taken to have stitched scan chains, so scan_out is taken
 # off both sides unless EQCHECK_SCAN_<level> says otherwise.
 
-# EQUIV_STAGE=place proves the placed netlist, the last one of the flow so far
+# EQUIV_STAGE=place proves the placed netlist, EQUIV_STAGE=final the routed one of the hand-off
 EQUIV_STAGE ?= synth
-equiv_netlist = $(if $(filter place,$(EQUIV_STAGE)),$(BUILD)/$(1)/results/asap7/$(1)/base/3_place.v,$(BUILD)/$(1)/synth/synth.v)
+equiv_netlist = $(if $(filter place,$(EQUIV_STAGE)),$(BUILD)/$(1)/results/asap7/$(1)/base/3_place.v,$(if \
+  $(filter final,$(EQUIV_STAGE)),$(BUILD)/$(1)/final/$(1).v,$(BUILD)/$(1)/synth/synth.v))
 EQCHECK_NETLIST_kvpu_cluster ?= $(call equiv_netlist,kvpu_cluster)
 EQCHECK_NETLIST_kvpu_top ?= $(call equiv_netlist,kvpu_top)
 EQCHECK_SCAN_kvpu_cluster ?= $(if $(filter $(BUILD)/kvpu_cluster/synth/synth.v,$(EQCHECK_NETLIST_kvpu_cluster)),0,1)

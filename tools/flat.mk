@@ -1,11 +1,12 @@
 # flat timing of the top with the routed clusters, in the router's timer: one
-# session for each corner and mode, each level's netlist with its SPEF
+# session for each corner and mode, each level's netlist with its SPEF; a %
+# in a SPEF's path stands for the corner
 
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_TOP_NETLIST ?= $(BUILD)/kvpu_top/final/kvpu_top.v
 FLAT_TOP_SPEF ?= $(BUILD)/kvpu_top/final/kvpu_top.spef
 FLAT_BLOCK_NETLIST ?= $(BUILD)/kvpu_cluster/final/kvpu_cluster.v
-FLAT_BLOCK_SPEF ?= $(BUILD)/kvpu_cluster/final/kvpu_cluster.spef
+FLAT_BLOCK_SPEF ?= $(BUILD)/kvpu_cluster/final/kvpu_cluster_%.spef
 FLAT_BANK_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 FLAT_LIMITS_func = clk_register 650 clk_lite_register 450 block_register 380
 FLAT_LIMITS_shift =
@@ -23,8 +24,8 @@ flat-timing: test-flat-timing
 	    limits="$(FLAT_LIMITS_func)"; \
 	    if [ $$mode = shift ]; then limits="$(FLAT_LIMITS_shift)"; fi; \
 	    FLAT_LIBS="$$libs" FLAT_TOP=kvpu_top FLAT_BLOCK=kvpu_cluster FLAT_BLOCK_CLOCK_PIN=clk \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
+	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(subst %,$$corner,$(FLAT_BLOCK_SPEF)) \
 	    FLAT_SDC=$(KVPU_ROOT)/constraints/kvpu_top_$$mode.sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLAT_INSERTION_LIMITS="$$limits" FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
 	      $(FLAT_RUN) > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \

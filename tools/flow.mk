@@ -152,7 +152,8 @@ define pnr_route_level
 
 $(1)_CTS_CONFIG = $$(KVPU_ROOT)/flow/$(1)/cts/config.mk
 $(1)_CTS_FILES = $$(filter-out %/picture.tcl, \
-  $$(sort $$(wildcard $$(KVPU_ROOT)/flow/$(1)/cts/*.tcl $$(KVPU_ROOT)/flow/$(1)/cts/*.mk)))
+  $$(sort $$(wildcard $$(KVPU_ROOT)/flow/$(1)/cts/*.tcl $$(KVPU_ROOT)/flow/$(1)/cts/*.mk \
+  $$(KVPU_ROOT)/flow/clock/*.tcl)))
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it,
 # so the bound is the sign-off window for the port registers, 30 ps about
 # the mean arrival. CTS_ARGS replaces the flow's own flags, so the cell list
@@ -203,10 +204,25 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash $$($(1)_STAMPS)/groute.do
 	touch $$@
 
 $$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route.hash pnr-always
-	$$(call pnr_stamp,$$@,$$<,$$($(1)_SETTINGS))
+	$$(call pnr_stamp,$$@,$$< $$(KVPU_ROOT)/flow/eco/hold.tcl,$$($(1)_SETTINGS))
 
+# the last hold misses are repaired on the routed database before the final
+# report, by flow/eco/hold.tcl with the level's ECO_HOLD_MARGIN, in each mode
 $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.hash $$($(1)_STAMPS)/route.done
-	$$($(1)_ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$($(1)_ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc
+	mkdir -p $$($(1)_WORK)/logs/eco
+	$$($(1)_ORFS_FINAL) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-DONT_USE_CELLS print-FILL_CELLS \
+	  print-PLATFORM_DIR print-RCX_RULES print-ECO_HOLD_MARGIN \
+	  | sed -E 's/^([A-Z_]+): (.*)/export \1="\2"/' > $$($(1)_WORK)/logs/eco/settings.sh
+	for mode in func shift; do \
+	  . $$($(1)_WORK)/logs/eco/settings.sh && ECO_DB_IN=$$($(1)_RESULTS)/6_1_fill.odb \
+	  ECO_DB_OUT=$$($(1)_RESULTS)/6_1_eco.odb ECO_SDC=$$(KVPU_ROOT)/constraints/$(1)_$$$$mode.sdc \
+	  ECO_SPEF=$$($(1)_RESULTS)/6_1_fill.spef ECO_DRC_REPORT=$$($(1)_REPORTS)/6_eco_drc_$$$$mode.rpt \
+	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/eco/hold.tcl \
+	  2>&1 | tee $$($(1)_WORK)/logs/eco/hold_$$$$mode.log || exit 1; \
+	  mv $$($(1)_RESULTS)/6_1_eco.odb $$($(1)_RESULTS)/6_1_fill.odb; \
+	done
+	$$($(1)_ORFS_FINAL) do-6_final.sdc do-6_report
 	$$($(1)_ORFS_FINAL) do-gds
 	touch $$@
 
@@ -251,7 +267,13 @@ check-final-$(2): $$($(1)_STAMPS)/handoff.done
 	  --report $$($(1)_REPORTS)/check_final.rpt
 	$$(FLOW_PYTHON) $$(KVPU_ROOT)/scripts/vt_share.py $$($(1)_FINAL)/$(1).def
 
-.PHONY: route-$(2) final-$(2) handoff-$(2) check-final-$(2)
+# the routed layout's picture, from the hand-off DEF
+pictures-final-$(2): $$($(1)_STAMPS)/handoff.done
+	LAYOUT_LEFS="$$$$($$($(1)_ORFS_FINAL) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$$($(1)_FINAL)/$(1).def LAYOUT_PICTURE=$$($(1)_REPORTS)/pictures/routed.png \
+	QT_QPA_PLATFORM=offscreen $$(LAYOUT_VIEWER) -exit -no_init $$(KVPU_ROOT)/flow/pictures/routed.tcl
+
+.PHONY: route-$(2) final-$(2) handoff-$(2) check-final-$(2) pictures-final-$(2)
 route-$(2): $$($(1)_STAMPS)/route.done
 final-$(2): $$($(1)_STAMPS)/final.done
 handoff-$(2): $$($(1)_STAMPS)/handoff.done
