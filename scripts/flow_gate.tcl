@@ -6,15 +6,15 @@ foreach lib $::env(GATE_LIBS) {
 }
 read_db $::env(GATE_DB)
 
-# constraints, with every warning of the SDC counted as a constraint that
-# matches nothing
-set unmatched 0
-# the port delays count from the built tree's mean arrival
+# constraints, with each warning of an object not found or a command that
+# does nothing counted as a constraint that matches nothing; the port delays
+# count from the built tree's mean arrival
 set ::clock_tree_built 1
+set unmatched 0
 with_output_to_variable sdc_log { read_sdc $::env(GATE_SDC) }
 puts $sdc_log
 foreach line [split $sdc_log "\n"] {
-  if { [string match -nocase "*warning*" $line] } {
+  if { [regexp -nocase {not found|does nothing|is left out|matches nothing} $line] } {
     incr unmatched
   }
 }
@@ -26,13 +26,22 @@ puts $out "unmatched_constraints $unmatched"
 
 with_output_to_variable setup_log { check_setup -verbose -unconstrained_endpoints }
 puts $setup_log
+# an input port that nothing reads is listed too; those are counted apart
 set unconstrained 0
+set unread 0
 foreach line [split $setup_log "\n"] {
-  if { [regexp {^\s+\S+$} $line] } {
+  if { ![regexp {^\s+(\S+)$} $line -> name] } {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if { [llength $port] == 1 && [get_property $port direction] eq "input" } {
+    incr unread
+  } else {
     incr unconstrained
   }
 }
 puts $out "unconstrained_endpoints $unconstrained"
+puts $out "unread_inputs $unread"
 
 puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
