@@ -50,6 +50,18 @@ top = "kvpu_cluster_tb"
 files = ["tb/kvpu_cluster_tb.sv"]
 plusargs = ["+test=sanity", "+test=reset"]
 
+# operation bits that the cluster does not read
+[[allow]]
+what = "unread_input"
+names = ["op_data[0]", "op_data[1]", "op_data[2]", "op_data[3]", "op_data[31]", "op_data[32]",
+         "op_data[95]", "op_data[96]", "op_data[97]", "op_data[98]", "op_data[99]", "op_data[100]",
+         "op_data[101]", "op_data[102]", "op_data[103]", "op_data[104]", "op_data[105]", "op_data[106]",
+         "op_data[107]", "op_data[108]", "op_data[109]", "op_data[110]", "op_data[111]", "op_data[112]",
+         "op_data[113]", "op_data[114]", "op_data[115]", "op_data[116]", "op_data[117]", "op_data[118]",
+         "op_data[119]", "op_data[120]", "op_data[121]", "op_data[122]", "op_data[123]", "op_data[124]",
+         "op_data[125]", "op_data[126]", "op_data[127]"]
+reason = "the mask (bits 3:0) is the dispatcher's, type B's size (bits 32:31) is not used, and bits 127:95 reach the cluster as zero (interface specification, Operation format and MAC)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

@@ -1,4 +1,4 @@
-include = "signoff/kvpu_top.limits.toml"
+include = ["signoff/kvpu_top.limits.toml", "signoff/kvpu_top.bumps.toml"]
 design = "designs/kvpu_top.json"
 patience = 4
 
@@ -54,6 +54,42 @@ name = "kvpu_cluster"
 lef = "$cluster_lef"
 gds = "build/kvpu_cluster/final/kvpu_cluster.gds"
 lib = { slow = "$cluster_slow", typical = "$cluster_typical", fast = "$cluster_fast" }
+
+# port bits that the specification accepts and does not use
+[[allow]]
+what = "unread_input"
+names = ["axi_awlock", "axi_awcache", "axi_awprot", "axi_arlock", "axi_arcache", "axi_arprot"]
+reason = "lock, cache and protection are accepted and not used (interface specification, Top-level ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the beats of a burst are counted from AWLEN (interface specification, AXI4 port)"
+
+[[allow]]
+what = "unread_input"
+names = ["lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
+reason = "register address bits 1:0 are ignored (interface specification, Control registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["lite_wdata[5]", "lite_wdata[6]", "lite_wdata[7]", "lite_wdata[8]", "lite_wdata[9]",
+         "lite_wdata[10]", "lite_wdata[11]", "lite_wdata[12]", "lite_wdata[13]", "lite_wdata[14]",
+         "lite_wdata[15]", "lite_wdata[16]", "lite_wdata[17]", "lite_wdata[18]", "lite_wdata[19]",
+         "lite_wdata[20]", "lite_wdata[21]", "lite_wdata[22]", "lite_wdata[23]", "lite_wdata[24]",
+         "lite_wdata[25]", "lite_wdata[26]", "lite_wdata[27]", "lite_wdata[28]", "lite_wdata[29]",
+         "lite_wdata[30]", "lite_wdata[31]", "lite_wstrb[1]", "lite_wstrb[2]", "lite_wstrb[3]"]
+reason = "every writable or W1C field of the control registers lies in bits 4:0, so only byte 0 is written (interface specification, Control registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[95]", "op_data[96]", "op_data[97]", "op_data[98]", "op_data[99]", "op_data[100]",
+         "op_data[101]", "op_data[102]", "op_data[103]", "op_data[104]", "op_data[105]", "op_data[106]",
+         "op_data[107]", "op_data[108]", "op_data[109]", "op_data[110]", "op_data[111]", "op_data[112]",
+         "op_data[113]", "op_data[114]", "op_data[115]", "op_data[116]", "op_data[117]", "op_data[118]",
+         "op_data[119]", "op_data[120]", "op_data[121]", "op_data[122]", "op_data[123]", "op_data[124]",
+         "op_data[125]", "op_data[126]", "op_data[127]"]
+reason = "no field of the operation format lies above bit 94, and the bits reach the clusters as zero (interface specification, Operation format)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
