@@ -12,7 +12,8 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help lock bench-signoff early ci signoff clean
 
 help:
-	@echo "make ci             what CI runs: lock, bench, cases, flow through placement, early sign-off, floorplan check, equivalence"
+	@echo "make ci             what CI runs: lock, bench, cases, the flow through routing, gates, early sign-off, floorplan checks, equivalence"
+	@echo "make signoff        every level to GDS, the sign-off command at each, flat timing, scan and reset simulations"
 	@echo "make bench-signoff  sign-off's lock, design and bench checks at both levels"
 	@echo "make model          the Murphi protocol models (outside CI)"
 	@echo "make place-cluster  synthesis and placement of kvpu_cluster"
@@ -31,10 +32,13 @@ comma := ,
 ci:
 	bash scripts/ci.sh
 
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD)/*
 
-# early sign-off on each level's placed DEF; the top reads the cluster's placement estimates
+# early sign-off on each level's placed DEF
 CLUSTER_PLACED := $(BUILD)/kvpu_cluster/results/asap7/kvpu_cluster/base
 TOP_PLACED := $(BUILD)/kvpu_top/results/asap7/kvpu_top/base
 
@@ -43,12 +47,9 @@ early-cluster:
 	signoff run signoff/kvpu_cluster.toml -j $(SIGNOFF_CORES) --early $(CLUSTER_PLACED)/3_place.def \
 	  --out $(BUILD)/signoff/kvpu_cluster.early
 
+# the top reads the routed cluster's views, as its whole run does
 early-top:
 	signoff run signoff/kvpu_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED)/3_place.def \
-	  -D cluster_lef=$(CLUSTER_PLACED)/kvpu_cluster.lef \
-	  -D cluster_slow=$(CLUSTER_PLACED)/kvpu_cluster_slow_estimate.lib \
-	  -D cluster_typical=$(CLUSTER_PLACED)/kvpu_cluster_typical_estimate.lib \
-	  -D cluster_fast=$(CLUSTER_PLACED)/kvpu_cluster_fast_estimate.lib \
 	  --out $(BUILD)/signoff/kvpu_top.early
 
 # small layout pictures for the documents, scaled from the placement pictures

@@ -42,20 +42,24 @@ step lock make lock
 step cases make cases-check
 
 rm -f "$log_dir"/*.status
-background bench-cluster signoff run signoff/kvpu_cluster.toml -j 4 --only lock,design,bench,mutants \
+background bench-cluster signoff run signoff/kvpu_cluster.toml -j 4 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_cluster.bench
-background bench-top signoff run signoff/kvpu_top.toml -j 4 --only lock,design,bench,mutants \
+background bench-top signoff run signoff/kvpu_top.toml -j 4 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_top.bench
 
-step flow-cluster make place-cluster abstract-cluster timing-view-cluster
-step flow-top make place-top
-step timing-top make timing-func-top
+# each level through detailed routing to its GDS and hand-off views; the top
+# is made in a call of its own, so that it reads the routed cluster's views
+step flow-cluster make handoff-cluster
+step gate-cluster make test-flow-gate flow-gate-cluster
+step flow-top make handoff-top
+step gate-top make flow-gate-top
 step early-cluster make early-cluster SIGNOFF_CORES=4
 step early-top make early-top SIGNOFF_CORES=4
-step floorplan-check make check-floorplan
+step floorplan-check make check-floorplan check-final-cluster check-final-top
 step vt-share make check-vt
-step equiv-cluster make equiv-cluster EQUIV_STAGE=place
-step equiv-top make equiv-top EQUIV_STAGE=place
+step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
+step equiv-cluster make equiv-cluster EQUIV_STAGE=final
+step equiv-top make equiv-top EQUIV_STAGE=final
 
 wait
 for name in bench-cluster bench-top; do
