@@ -706,6 +706,14 @@ low within 3 cycles of the reset input falling, in the same cycle as the
 logic behind them enters reset. A port accepts its first transfer no later
 than 8 cycles of its clock after its reset input rises.
 
+The data, identifier and response outputs of a channel are defined only
+while its valid is high. After a reset they may be unknown until the first
+transfer on that channel (``axi_bid``, ``axi_bresp``, ``axi_rid``,
+``axi_rdata``, ``axi_rresp``, ``axi_rlast``, ``lite_rdata``, and the
+cluster's ``smem_req_write``, ``smem_req_addr`` and ``smem_req_data``).
+Every valid, ready, status and interrupt output, and ``lite_phase``, is
+known from the third cycle of the reset on.
+
 Contention outcomes
 -------------------
 

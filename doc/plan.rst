@@ -86,7 +86,7 @@ two bank cycles. The figures of the current placement follow.
      - 9,606
    * - Top own cells (synthesized)
      - 30,000
-     - 42,884
+     - 43,945
    * - Cluster outline
      - 176.9 by 110.7 um
      - 180.02 by 112.55 um (1.599:1)
@@ -101,7 +101,28 @@ The top's own logic is larger than planned because the crossbar, the
 dispatcher and the AXI4 port buffer requests and responses over round trips
 of 6 to 9 cycles across the spine, and ASAP7 has no enable flop. The
 outline grew with the flops that the timing fixes added in the MAC and ALU
-(runs/02-synthesis-5-lanes.rst).
+(runs/02-synthesis-5-lanes.rst). The AXI4 read channel's output stage added
+136 flops to the top (runs/07-first-routing.rst).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 28c50e9. From that commit on, a change to rtl/
+needs a reason from a sign-off report, a review finding or a failing test,
+and is recorded in runs/. The outlines at freeze are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die outline
+     - Area
+   * - ``kvpu_cluster``, 62% starting utilization at 1.6:1
+     - 180.02 by 112.55 um
+     - 20,261 um2
+   * - ``kvpu_top``
+     - 370.01 by 371.25 um
+     - 137,366 um2
 
 Clocks, resets and modes
 ------------------------
