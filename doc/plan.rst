@@ -447,8 +447,10 @@ The tracks are counted at the M4 pitch of 0.048 um and the M6 pitch of
 spine's M6 straps, the crossbar's local wiring and the hold buffers. The
 spine height is therefore set by its wiring and not by the bank height. A
 global route of the spine carrying the crossbar and operation buses, with
-its overflow reported, confirms the height before the die is frozen. That
-run has not been made yet.
+its overflow reported, confirmed the height before the die was frozen
+(runs/03-top-spine-route.rst). The spine's rows are placed to at most 40%
+and may reach 45% once the tree, hold repair and the hold ECO have added
+their cells; the routed top stands at 41.3% (runs/07-first-routing.rst).
 
 .. list-table::
    :header-rows: 1

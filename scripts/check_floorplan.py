@@ -294,15 +294,25 @@ class Checker:
         blocks = {n: self.box(c) for n, c in self.design["components"].items()
                   if fnmatch.fnmatchcase(c["master"], target["master"])}
         self.result(len(blocks) >= 2, "channels.blocks", "%d %s" % (len(blocks), target["master"]))
+        # a gap that holds another macro (the top's spine with its banks) is
+        # no plain channel
+        others = [self.box(c) for n, c in self.design["components"].items()
+                  if n not in blocks and self.macros.get(c["master"], {}).get("class") == "BLOCK"]
+
+        def plain(gx0, gy0, gx1, gy1):
+            return not any(ox0 < gx1 and ox1 > gx0 and oy0 < gy1 and oy1 > gy0 for ox0, oy0, ox1, oy1 in others)
+
         widths = []
         for name, (x0, y0, x1, y1) in sorted(blocks.items()):
-            east = [ox0 - x1 for other, (ox0, oy0, ox1, oy1) in blocks.items()
+            east = [(ox0 - x1, (x1, max(y0, oy0), ox0, min(y1, oy1))) for other, (ox0, oy0, ox1, oy1) in blocks.items()
                     if other != name and ox0 >= x1 and oy0 < y1 and oy1 > y0]
-            north = [oy0 - y1 for other, (ox0, oy0, ox1, oy1) in blocks.items()
+            north = [(oy0 - y1, (max(x0, ox0), y1, min(x1, ox1), oy0)) for other, (ox0, oy0, ox1, oy1) in blocks.items()
                      if other != name and oy0 >= y1 and ox0 < x1 and ox1 > x0]
             for gaps in (east, north):
                 if gaps:
-                    widths.append((min(gaps), name))
+                    width, gap = min(gaps)
+                    if plain(*gap):
+                        widths.append((width, name))
         wide = ["%s %.2f um" % (name, width) for width, name in sorted(widths, reverse=True)
                 if width > target["max_um"] + 1e-6]
         self.result(bool(widths) and not wide, "channels.width",
