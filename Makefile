@@ -52,15 +52,20 @@ early-top:
 	signoff run signoff/kvpu_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED)/3_place.def \
 	  --out $(BUILD)/signoff/kvpu_top.early
 
-# small layout pictures for the documents, scaled from the placement pictures
+# small layout pictures for the documents, scaled from the placement and
+# routed-layout pictures (make pictures-cluster pictures-top
+# pictures-final-cluster pictures-final-top)
 DOC_PICTURE_WIDTH := 560
 .PHONY: doc-pictures
 doc-pictures:
 	mkdir -p doc/images
 	for level in $(LEVELS); do \
-	  klayout -b -rd source=$(BUILD)/$$level/reports/asap7/$$level/base/pictures/placement.png \
-	    -rd target=doc/images/$${level}_placed.png -rd width=$(DOC_PICTURE_WIDTH) \
-	    -r flow/scripts/scale_picture.py; \
+	  for stage in placed:placement routed:routed; do \
+	    source=$(BUILD)/$$level/reports/asap7/$$level/base/pictures/$${stage#*:}.png; \
+	    [ -f $$source ] || continue; \
+	    klayout -b -rd source=$$source -rd target=doc/images/$${level}_$${stage%%:*}.png \
+	      -rd width=$(DOC_PICTURE_WIDTH) -r flow/scripts/scale_picture.py; \
+	  done; \
 	done
 
 # SLVT share of the placed cells, after the check is seen to fail on a layout over the limit

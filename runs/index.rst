@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Timing is setup at SS with 5% OCV
-and the SDC's uncertainty; before the clock tree, clocks are ideal. Hold,
-overflow of the detailed router and DRC wait for routing.
+and the SDC's uncertainty; before the clock tree, clocks are ideal. Hold is
+at FF once the tree stands. Overflow is the global router's, DRC the
+detailed router's violations; the sign-off command's DRC is in
+runs/08-first-signoff.rst.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,49 @@ overflow of the detailed router and DRC wait for routing.
      - 248 edges over adjusted capacity, none short
      - not routed
      - 72,695 cells
+   * - 07-first-routing
+     - cluster
+     - detailed route (4 violations at the banks)
+     - +20.2 (final report)
+     - 0
+     - positive
+     - 10 edges after repair
+     - 4
+     - 70% utilization
+   * - 07-first-routing
+     - cluster
+     - hand-off views
+     - +13.1 (gate)
+     - 0
+     - +3.3 (gate)
+     - 10 edges after repair, free tracks on all
+     - 0
+     - 180.02 x 112.55 um, 72,385 cells
+   * - 07-first-routing, run 1
+     - top
+     - global route (pin access failed)
+     - +29.8 after the tree
+     - 0
+     - +9.6 after the tree
+     - 9 edges
+     -
+     - 54,265 cells after the tree
+   * - 07-first-routing, run 2
+     - top
+     - GDS
+     - +72.8 (gate)
+     - 0
+     - -1.9 func, -2.6 shift (gate)
+     - 21 edges
+     - 16
+     - 69,614 cells
+   * - 07-first-routing, run 3
+     - top
+     - hand-off, after the hold ECO
+     - +45.3 (gate), flat +13.1
+     - 0
+     - +5.8 (gate), flat +5.1
+     - 21 edges, free tracks on all after repair
+     - 0
+     - 370.01 x 371.25 um, 70,007 cells
+
