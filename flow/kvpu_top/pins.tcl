@@ -120,12 +120,12 @@ proc spread_pins {names edge layer from to} {
 
 # AXI4 (rev A) on the north edge above the AXI4 port logic at the spine's
 # west end. Over u_cluster0 only M7 carries the wires down, so the pins span
-# at least what M7 holds at half of the tracks that the straps (10%) and the
-# router's adjustment (25%) leave; spread over the whole cluster, the far
-# pins gave the ready inputs long wires.
+# at least what M7 holds at half of the tracks that the straps with their
+# pin margins (44%) and the router's adjustment (25%) leave; spread over the
+# whole cluster, the far pins gave the ready inputs long wires.
 set axi [port_names {axi_*}]
 set m7_pitch [expr {double([[[ord::get_db_tech] findLayer M7] getPitch]) / $dbu}]
-set axi_span [expr {max($row_x0 - 2.0, [llength $axi] * $m7_pitch / (0.9 * 0.75 * 0.5))}]
+set axi_span [expr {max($row_x0 - 2.0, [llength $axi] * $m7_pitch / (0.56 * 0.75 * 0.5))}]
 spread_pins $axi top M7 1.0 [expr {min($cluster_w, 1.0 + $axi_span)}]
 
 # operation link on the east edge within the spine, since the clusters block
@@ -137,7 +137,7 @@ spread_pins $op right M6 [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]
 # between u_cluster2 and u_cluster3, which leads straight to the control
 # registers and the clock divider in the middle of the spine
 set south [port_names {lite_* clk rst_n rst_lite_n scan_* test_mode}]
-set south_w [expr {[llength $south] * 4 * $m7_pitch}]
+set south_w [expr {[llength $south] * 5 * $m7_pitch}]
 set middle [expr {$die_w / 2}]
 spread_pins $south bottom M7 [expr {$middle - $south_w / 2}] [expr {$middle + $south_w / 2}]
 
