@@ -220,10 +220,12 @@ the real map.
 Because the rails alternate in both directions, every pad column holds both
 nets. The top grid must therefore place at least one M9 strap of each net
 under every pad, so that each bump lands on a strap of its own net. With
-M9 straps 1.6 um wide this holds wherever the array falls if the straps of
-each net repeat at most every 14.4 um (the pad width less one strap). The
-IR analysis feeds each net at its bumps, taking each bump as the point of
-that strap nearest the pad's centre.
+M9 straps 2.0 um wide this holds wherever the array falls if the straps of
+each net repeat at most every 14.0 um (the pad width less one strap); they
+repeat every 7.2 um, so every pad covers two straps of its own net. The IR
+analysis feeds each net at its bumps, taking each bump as points 2 um apart
+along every strap of its net under the pad, where the pad's via array
+lands.
 
 Scan
 ----

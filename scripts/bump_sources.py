@@ -46,20 +46,24 @@ def bumps(die):
             yield left + PITCH * i, bottom + PITCH * j, "VDD" if (i + j) % 2 == 0 else "VSS"
 
 
-def nearest_point(straps, x, y):
-    best = None
+def pad_points(straps, x, y, step=2.0):
+    """Points along each strap of the pad's net that crosses the pad, step apart, inside the pad."""
+    half = PAD / 2
+    points = []
     for sx0, sy0, sx1, sy1 in straps:
-        px = min(max(x, sx0), sx1)
-        py = min(max(y, sy0), sy1)
-        # the strap's centre line, where the bump's via stack lands
         if sx1 - sx0 < sy1 - sy0:
-            px = (sx0 + sx1) / 2
+            centre = (sx0 + sx1) / 2
+            if abs(centre - x) > half or sy1 < y - half or sy0 > y + half:
+                continue
+            along = [y - half + step / 2 + step * k for k in range(int(PAD / step))]
+            points += [(centre, p) for p in along if sy0 <= p <= sy1]
         else:
-            py = (sy0 + sy1) / 2
-        distance = abs(px - x) + abs(py - y)
-        if best is None or distance < best[0]:
-            best = (distance, px, py)
-    return best
+            centre = (sy0 + sy1) / 2
+            if abs(centre - y) > half or sx1 < x - half or sx0 > x + half:
+                continue
+            along = [x - half + step / 2 + step * k for k in range(int(PAD / step))]
+            points += [(p, centre) for p in along if sx0 <= p <= sx1]
+    return points
 
 
 def main():
@@ -75,10 +79,10 @@ def main():
         for x, y, net in bumps(die):
             if not straps.get(net):
                 raise ValueError("no %s strap of %s" % (args.layer, net))
-            distance, px, py = nearest_point(straps[net], x, y)
-            if distance > PAD / 2:
+            points = pad_points(straps[net], x, y)
+            if not points:
                 raise ValueError("the %s pad at (%.2f, %.2f) covers no %s strap" % (net, x, y, net))
-            sources[net].append((px, py))
+            sources[net] += points
     except (OSError, ValueError) as error:
         print("bump_sources: %s" % error, file=sys.stderr)
         return 1
