@@ -55,6 +55,22 @@ lef = "$cluster_lef"
 gds = "build/kvpu_cluster/final/kvpu_cluster.gds"
 lib = { slow = "$cluster_slow", typical = "$cluster_typical", fast = "$cluster_fast" }
 
+# each reset is asserted asynchronously and released through its two-stage
+# synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage1_n", "u_reset_core.stage2_n"]
+modes = ["func"]
+reason = "core reset, released through kvpu_reset_sync on clk (interface specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lite_n"]
+to = ["u_reset_lite.stage1_n", "u_reset_lite.stage2_n"]
+modes = ["func"]
+reason = "AXI4-Lite reset, released through kvpu_reset_sync on clk (interface specification, Resets)"
+
 # port bits that the specification accepts and does not use
 [[allow]]
 what = "unread_input"
@@ -91,11 +107,17 @@ names = ["op_data[95]", "op_data[96]", "op_data[97]", "op_data[98]", "op_data[99
          "op_data[125]", "op_data[126]", "op_data[127]"]
 reason = "no field of the operation format lies above bit 94, and the bits reach the clusters as zero (interface specification, Operation format)"
 
+# the AXI4-Lite port answers every access with OKAY
+[[allow]]
+what = "constant_output"
+names = ["lite_bresp", "lite_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface specification, Control registers)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_cluster0/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan; the RTL passes the chains through the clusters only"
+reason = "scan flops are swapped in and stitched after the floorplan, and the top's chains then end on u_cluster0's scan inputs; the RTL passes the chains through the clusters only"
 
 [power]
 workload = "test=workload"
