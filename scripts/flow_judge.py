@@ -54,14 +54,14 @@ def router_violations(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--drc", required=True, help="the router's violation report")
+    parser.add_argument("--drc", required=True, action="append", help="a violation report of the router, of the route or of an ECO")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("reports", nargs="+", help="LEVEL_CORNER_MODE.rpt from flow_gate.tcl")
     args = parser.parse_args()
 
     try:
         pending = read_pending(args.pending)
-        results = [("flow.%s.router_drc" % args.level, router_violations(args.drc), "max", 0)]
+        results = [("flow.%s.router_drc" % args.level, sum(router_violations(path) for path in args.drc), "max", 0)]
         for path in args.reports:
             match = re.match(r"(.+)_(slow|fast)_(\w+)\.rpt$", os.path.basename(path))
             if not match:
