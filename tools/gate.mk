@@ -1,5 +1,7 @@
 # what CI holds each routed level to, read in the router's timer: one
-# session for each corner and mode, judged against signoff/pending
+# session for each corner and mode, judged against signoff/pending; the
+# router's violations count those of the hold ECO's routes, which leave no
+# report when the ECO had nothing to repair
 
 GATE_DIR ?= $(BUILD)/gate
 GATE_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/scripts/flow_gate.tcl
@@ -20,7 +22,11 @@ flow-gate-$(2): $$($(1)_STAMPS)/handoff.done
 	      $$(GATE_RUN) > $$(GATE_DIR)/$(1)_$$$${corner}_$$$$mode.log 2>&1 || status=1; \
 	  done; \
 	done; \
-	$$(FLOW_PYTHON) $$(KVPU_ROOT)/scripts/flow_judge.py --level $(1) --drc $$($(1)_REPORTS)/5_route_drc.rpt \
+	eco=""; for mode in func shift; do \
+	  if [ -f $$($(1)_REPORTS)/6_eco_drc_$$$$mode.rpt ]; then eco="$$$$eco --drc $$($(1)_REPORTS)/6_eco_drc_$$$$mode.rpt"; \
+	  else grep -q "nothing to repair" $$($(1)_WORK)/logs/eco/hold_$$$$mode.log || status=1; fi; \
+	done; \
+	$$(FLOW_PYTHON) $$(KVPU_ROOT)/scripts/flow_judge.py --level $(1) --drc $$($(1)_REPORTS)/5_route_drc.rpt $$$$eco \
 	  $$(GATE_DIR)/$(1)_*_*.rpt || status=1; \
 	exit $$$$status
 endef
