@@ -17,11 +17,13 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {1.50}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {4.32} -offset {1.504}
 # The drop analysis takes each cluster's current at the middle of each of its
-# M6 supply pins, so the M7 straps of each net stand 3.6 um apart: no pin
-# middle is more than 1.8 um of M6 from a via stack. M8 and M9 straps are at
-# the kit's widest (2.0 um) with each net every 7.2 um, so that a 16 um bump
-# pad covers two straps of its own net.
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.544} -pitch {3.6} -offset {2.0}
+# M6 supply pins. The M7 straps of each net stand 3.585 um apart, 53 pitches
+# between the west and east clusters' middles, and a VDD and VSS pair
+# straddles each middle 0.544 um either side, so that every pin middle is
+# that close to a via stack of its net. M8 and M9 straps are at the kit's
+# widest (2.0 um) with each net every 7.2 um, so that a 16 um bump pad
+# covers two straps of its own net.
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.544} -pitch {3.585} -offset {3.407}
 add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.6} -pitch {7.2} -offset {4.0}
 add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.6} -pitch {7.2} -offset {4.0}
 
