@@ -114,10 +114,10 @@ names = ["lite_bresp", "lite_rresp"]
 reason = "every AXI4-Lite response is OKAY (interface specification, Control registers)"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*", "u_cluster0/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_cluster0/scan_in" = 0 }
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan, and the top's chains then end on u_cluster0's scan inputs; the RTL passes the chains through the clusters only"
+reason = "scan flops are swapped in and stitched after the floorplan, and the top's chains then end on u_cluster0's scan inputs, which only shift reads; the RTL passes the chains through the clusters only"
 
 [power]
 workload = "test=workload"
