@@ -9,7 +9,8 @@ from a second reading of the plan. Every fix is now in the Design plan or in
 the Interface specification.
 
 A run marked planned does not exist yet at this revision; it keeps the name
-given here when it is added. Every other run named below exists and passes.
+given here when it is added. Every other run named below exists and passes,
+except the top's IR analysis of finding 15, which runs and misses its share.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +128,8 @@ given here when it is added. Every other run named below exists and passes.
      - medium
      - ``lite_phase``'s output delay is on ``clk``, so its budget is 45% of
        the ``clk`` period.
-     - sign-off timing of ``lite_phase`` in func at both corners (planned)
+     - sign-off timing of ``lite_phase`` in func at both corners (the top's
+       slack check, runs/08-first-signoff.rst)
    * - 12
      - Register files, accumulators, queue, operands and MAC partial
        products alone reach about 9,200 flops at 8 lanes, and the rest
@@ -136,7 +138,8 @@ given here when it is added. Every other run named below exists and passes.
      - Narrow queue entries and compressed MAC products. The outline and
        the tree are sized from the first synthesized count.
      - first-synthesis flop count per unit, runs/01-first-synthesis.rst,
-       and the cluster's clock insertion in sign-off timing (planned)
+       and the cluster's clock insertion in flat timing, 251.0 ps at SS
+       (runs/07-first-routing.rst)
    * - 13
      - With no interlock, ``ADD r3`` followed directly by an ALU operation
        that reads r3 reads the old r3 in R while the ADD is in E1, because
@@ -164,8 +167,10 @@ given here when it is added. Every other run named below exists and passes.
      - medium
      - Each cluster's power from the sustained workload is applied at its
        M6 supply pins in the top's analysis, for revision A and revision B.
-     - ``+test=workload`` for the activity, then the top's IR analysis in
-       the first full sign-off pass, both revisions (planned)
+     - ``+test=workload`` for the activity, then the top's IR analysis:
+       revision A reads 2.12% on VDD with each cluster's 62.7 mW, over the
+       2.0% share and listed as pending (runs/08-first-signoff.rst);
+       revision B (planned)
 
 The review also renamed the AXI4-Lite reset ``rst_lite_n``, so that the
 budgets for the ``lite_*`` ports cover only the interface itself.

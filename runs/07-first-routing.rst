@@ -48,7 +48,7 @@ into flow/clock rebuilt the cluster with a DEF identical byte for byte.
 Top
 ---
 
-Three runs were needed. The first global route stopped at pin access: the
+Five runs were needed. The first global route stopped at pin access: the
 operation link's pins on the east edge were drawn across M6, the layer's
 direction, and 97 had no access point. They now run along M6 into the die.
 The first detailed route then left 16 violations: the router jogged on M6
@@ -78,59 +78,89 @@ AXI4-Lite write-data input) with 59 buffers and seven shift endpoints
 against the clk mean arrival in shift) with 52 buffers, and rerouted 118
 and 87 nets with no violation.
 
+The first top sign-off run (runs/08-first-signoff.rst) read 10.2% of
+static drop against the 2% limit. Run 4 rebuilt the top with a denser grid:
+each net's M7 straps every 3.6 um instead of 10.8 um, and M8 and M9 straps
+2.0 um wide with each net every 7.2 um (1.6 um every 21.6 and 14.4 um
+before). The AXI4 pins then span more of ``u_cluster0`` to keep enough
+free M7 tracks beside the straps. The hold ECO repaired 3 func endpoints
+with 84 buffers and 34 shift endpoints with 99 buffers. The second top
+sign-off still read 2.18% on VSS, nearly all of it between the clusters'
+pin middles and the nearest M7 straps, so run 5 sets the M7 pitch to
+3.585 um with a VDD and VSS pair straddling each cluster's middle; its ECO
+repaired 2 func endpoints with 187 buffers and 8 shift endpoints with 48.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 1 (pins across M6)
      - Run 2 (pins along M6)
-     - Run 3 (this layout)
+     - Run 3 (budgets, ECO)
+     - Run 4 (M8, M9, denser M7)
+     - Run 5 (M7 at the pin middles, this layout)
    * - Stage reached
      - global route (pin access)
      - final, GDS
+     - hand-off
+     - hand-off
      - hand-off
    * - Router violations
      -
      - 16
      - 0
+     - 0
+     - 0
    * - Setup WNS at SS, func (gate)
      -
      - +72.8 ps
      - +45.3 ps
+     - +32.1 ps
+     - +34.6 ps
    * - Hold WNS at FF (gate)
      -
      - -1.9 ps func, -2.6 ps shift
      - +5.8 ps func, +8.5 ps shift
+     - +8.6 ps func and shift
+     - +9.2 ps func and shift
    * - AXI4 in, AXI4 out, link in (slack at 40%, SS)
      -
      - 101.2, 94.9, 85.6 ps
      - 142.2, 199.0, 133.8 ps
+     - 152.3, 182.8, 139.6 ps
+     - 152.5, 171.4, 159.3 ps
    * - Global route overflow
      - 9 edges
      - 21 edges
      - 21 edges, 95 over adjusted capacity after repair, free tracks on all
+     - 7 edges
+     - 8 edges
    * - Cells (own), utilization of the spine's rows
      - 54,265 after the tree
      - 69,614
      - 70,007 (SLVT 5.2%), 41.3%
+     - 70,193 (SLVT 6.0%), 41.3%
+     - 69,535 (SLVT 6.3%), 41.2%
    * - Wire length
      -
      -
      - 934,864 um, 774,224 vias
+     - 938,881 um, 790,770 vias
+     - 941,293 um, 782,709 vias
 
 The routed layout's gate (``make flow-gate-top``) passes: no unmatched
 constraint, unconstrained endpoint, illegal placement, unconnected supply
 shape, unrouted net or router violation, and positive setup and hold at
 both corners in both modes. The floorplan check on the routed top passes
-with the two plain channels at 9.97 um; the top's rows stand at 41.3%, over
-the 40% of the placement check, so the routed range is 45% (plan, Top
-floorplan).
+with the two plain channels at 9.97 um. The top's rows stand at 41.3%
+(38.3% placed), over the 40% that the check allowed until now, so its range
+for the top is 45% (plan, Top floorplan).
 
 Flat timing
 -----------
 
 ``make flat-timing`` on the hand-off netlists and SPEF of both levels, four
-cluster copies (53,445 registers):
+cluster copies (53,445 registers), run 5's top:
 
 .. list-table::
    :header-rows: 1
@@ -144,27 +174,31 @@ cluster copies (53,445 registers):
    * - SS, func
      - +13.1 ps
      - +25.9 ps
-     - 458.6 ps
-     - 368.4 ps
-     - 245.5 ps
+     - 484.7 ps
+     - 379.7 ps
+     - 251.0 ps
    * - SS, shift
-     - +4,888.8 ps
+     - +4,836.3 ps
      - +25.9 ps
-     - 458.6 ps
+     - 484.7 ps
      -
-     - 245.5 ps
+     - 251.0 ps
    * - FF, func
-     - +234.4 ps
-     - +5.1 ps
-     - 281.0 ps
-     - 220.1 ps
-     - 151.2 ps
+     - +230.5 ps
+     - +9.2 ps
+     - 289.9 ps
+     - 221.7 ps
+     - 155.5 ps
    * - FF, shift
-     - +5,032.6 ps
-     - +8.5 ps
-     - 281.0 ps
+     - +5,004.8 ps
+     - +9.2 ps
+     - 289.9 ps
      -
-     - 151.2 ps
+     - 155.5 ps
+
+Run 3's top gave +13.1 ps setup and +5.1 ps hold with 458.6 ps at the clk
+registers, run 4's +13.1 ps and +8.4 ps with 510.0 ps. The setup limit is
+the cluster's own worst path in every run.
 
 Limits: 650 ps for clk registers (cluster registers included), 450 ps for
 clk_lite registers, 380 ps inside a cluster, counted there from the top's
@@ -184,9 +218,9 @@ the hand-off netlists, each after its bad case failed as expected:
      - Result
    * - scan shift, cluster
      - 8 chains of 1,200 and 1,201 flops, 4,106 bits compared, 7 s
-   * - scan shift, top
+   * - scan shift, top (runs 4 and 5)
      - 8 chains of 6,677 to 6,682 flops through the four clusters, 4,119
-       bits compared, 39 s
+       bits compared, 19 s (73 s beside a sign-off run)
    * - reset, cluster and top
      - every valid, ready, status and interrupt output and ``lite_phase``
        known in the 8 cycles checked after the release

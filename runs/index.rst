@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS with 5% OCV
+One row per run that decided something. runs/signoff.csv holds the
+figures that the sign-off command recorded (``signoff run --record``) and
+compares later runs with. Timing is setup at SS with 5% OCV
 and the SDC's uncertainty; before the clock tree, clocks are ideal. Hold is
 at FF once the tree stands. Overflow is the global router's, DRC the
 detailed router's violations; the sign-off command's DRC is in
@@ -155,3 +157,48 @@ runs/08-first-signoff.rst.
      - 0
      - 370.01 x 371.25 um, 70,007 cells
 
+   * - 07-first-routing, run 4
+     - top
+     - hand-off, denser M7 to M9 grid
+     - +32.1 (gate), flat +13.1
+     - 0
+     - +8.6 (gate), flat +8.4
+     - 7 edges
+     - 0
+     - 370.01 x 371.25 um, 70,193 cells
+   * - 07-first-routing, run 5
+     - top
+     - hand-off, M7 straps at the clusters' pin middles
+     - +34.6 (gate)
+     - 0
+     - +9.2 (gate)
+     - 8 edges
+     - 0
+     - 370.01 x 371.25 um, 69,535 cells
+   * - 08-first-signoff
+     - cluster
+     - whole sign-off, SIGNOFF PASS
+     - +21.9
+     - 0
+     - +9.4 at FF
+     -
+     - 0 (sign-off DRC)
+     - 20,261 um2 die, 72,385 cells
+   * - 08-first-signoff, third top run
+     - top
+     - whole sign-off on run 5's layout
+     - +53.6 (clusters by their views)
+     - 0
+     - +8.9 at FF
+     -
+     - 0 (sign-off DRC, 289 windows)
+     - 137,366 um2 die; drop 2.12% VDD (open)
+   * - 09-ci-run
+     - both
+     - CI through detailed routing, 15 of 15 steps
+     - as 07, run 5
+     - 0
+     - as 07, run 5
+     -
+     - 0
+     - as 07, run 5
