@@ -181,3 +181,30 @@ checks alone on the same layout passed::
 With that entry and the drop in signoff/pending, the top's open items are
 the drop alone. The run recorded its figures in runs/signoff.csv. DRC was
 sampled on 289 of 1,444 windows, as the command does at this size.
+
+Flat timing on the sign-off netlists
+------------------------------------
+
+``make flat-timing`` on the netlists and SPEF files that the two runs
+wrote (``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` of
+each), as ``make signoff`` runs it, passes at both corners in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS
+     - Hold WNS
+     - Insertion, clk / clk_lite / inside a cluster
+   * - SS, func
+     - +21.9 ps
+     - +26.3 ps
+     - 480.9 / 375.8 / 252.0 ps
+   * - SS, shift
+     - +4,835.6 ps
+     - +26.3 ps
+     - 480.9 / - / 252.0 ps
+   * - FF, func
+     - +226.4 ps
+     - +8.9 ps
+     - 292.1 / 221.2 / 156.8 ps

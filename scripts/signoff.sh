@@ -54,7 +54,7 @@ step bump-sources make bump-sources-check
 verdict kvpu_top
 
 # own checks on the signed-off netlists and parasitics
-step flat-timing make flat-timing \
+step flat-timing make flat-timing FLAT_SPEF_TAG_slow=SS FLAT_SPEF_TAG_fast=FF \
   FLAT_TOP_NETLIST=build/signoff/kvpu_top/layout/final.v FLAT_TOP_SPEF=build/signoff/kvpu_top/parasitics/%.spef \
   FLAT_BLOCK_NETLIST=build/signoff/kvpu_cluster/layout/final.v FLAT_BLOCK_SPEF=build/signoff/kvpu_cluster/parasitics/%.spef
 step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
