@@ -1,6 +1,7 @@
 # flat timing of the top with the routed clusters, in the router's timer: one
 # session for each corner and mode, each level's netlist with its SPEF; a %
-# in a SPEF's path stands for the corner
+# in a SPEF's path stands for the corner's tag (the sign-off command names
+# its SPEF files SS and FF)
 
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_TOP_NETLIST ?= $(BUILD)/kvpu_top/final/kvpu_top.v
@@ -8,6 +9,8 @@ FLAT_TOP_SPEF ?= $(BUILD)/kvpu_top/final/kvpu_top.spef
 FLAT_BLOCK_NETLIST ?= $(BUILD)/kvpu_cluster/final/kvpu_cluster.v
 FLAT_BLOCK_SPEF ?= $(BUILD)/kvpu_cluster/final/kvpu_cluster_%.spef
 FLAT_BANK_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+FLAT_SPEF_TAG_slow ?= slow
+FLAT_SPEF_TAG_fast ?= fast
 FLAT_LIMITS_func = clk_register 650 clk_lite_register 450 block_register 380
 FLAT_LIMITS_shift =
 FLAT_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/scripts/flat_timing.tcl
@@ -18,14 +21,14 @@ flat-timing: test-flat-timing
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for corner in slow fast; do \
-	  libs="$(call flat_libs,SLOW)"; \
-	  if [ $$corner = fast ]; then libs="$(call flat_libs,FAST)"; fi; \
+	  libs="$(call flat_libs,SLOW)"; tag=$(FLAT_SPEF_TAG_slow); \
+	  if [ $$corner = fast ]; then libs="$(call flat_libs,FAST)"; tag=$(FLAT_SPEF_TAG_fast); fi; \
 	  for mode in func shift; do \
 	    limits="$(FLAT_LIMITS_func)"; \
 	    if [ $$mode = shift ]; then limits="$(FLAT_LIMITS_shift)"; fi; \
 	    FLAT_LIBS="$$libs" FLAT_TOP=kvpu_top FLAT_BLOCK=kvpu_cluster FLAT_BLOCK_CLOCK_PIN=clk \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
-	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(subst %,$$corner,$(FLAT_BLOCK_SPEF)) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$$tag,$(FLAT_TOP_SPEF)) \
+	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(subst %,$$tag,$(FLAT_BLOCK_SPEF)) \
 	    FLAT_SDC=$(KVPU_ROOT)/constraints/kvpu_top_$$mode.sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLAT_INSERTION_LIMITS="$$limits" FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
 	      $(FLAT_RUN) > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
