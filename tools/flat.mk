@@ -10,7 +10,10 @@ FLAT_BLOCK_NETLIST ?= $(BUILD)/kvpu_cluster/final/kvpu_cluster.v
 FLAT_BLOCK_SPEF ?= $(BUILD)/kvpu_cluster/final/kvpu_cluster_%.spef
 FLAT_BANK_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 FLAT_SPEF_TAG_slow ?= slow
+FLAT_SPEF_TAG_typical ?= typical
 FLAT_SPEF_TAG_fast ?= fast
+FLAT_SDC_func ?= $(KVPU_ROOT)/constraints/kvpu_top_func.sdc
+FLAT_SDC_shift ?= $(KVPU_ROOT)/constraints/kvpu_top_shift.sdc
 FLAT_LIMITS_func = clk_register 650 clk_lite_register 450 block_register 380
 FLAT_LIMITS_shift =
 FLAT_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/scripts/flat_timing.tcl
@@ -20,16 +23,17 @@ flat_libs = $$($(kvpu_cluster_ORFS_FINAL) print-$(1)_LIB_FILES | sed 's/^[A-Z_]*
 flat-timing: test-flat-timing
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  libs="$(call flat_libs,SLOW)"; tag=$(FLAT_SPEF_TAG_slow); \
+	  if [ $$corner = typical ]; then libs="$(call flat_libs,TYPICAL)"; tag=$(FLAT_SPEF_TAG_typical); fi; \
 	  if [ $$corner = fast ]; then libs="$(call flat_libs,FAST)"; tag=$(FLAT_SPEF_TAG_fast); fi; \
 	  for mode in func shift; do \
-	    limits="$(FLAT_LIMITS_func)"; \
-	    if [ $$mode = shift ]; then limits="$(FLAT_LIMITS_shift)"; fi; \
+	    limits="$(FLAT_LIMITS_func)"; sdc=$(FLAT_SDC_func); \
+	    if [ $$mode = shift ]; then limits="$(FLAT_LIMITS_shift)"; sdc=$(FLAT_SDC_shift); fi; \
 	    FLAT_LIBS="$$libs" FLAT_TOP=kvpu_top FLAT_BLOCK=kvpu_cluster FLAT_BLOCK_CLOCK_PIN=clk \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$$tag,$(FLAT_TOP_SPEF)) \
 	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(subst %,$$tag,$(FLAT_BLOCK_SPEF)) \
-	    FLAT_SDC=$(KVPU_ROOT)/constraints/kvpu_top_$$mode.sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_SDC=$$sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLAT_INSERTION_LIMITS="$$limits" FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
 	      $(FLAT_RUN) > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
 	    if [ -f $(FLAT_DIR)/$${corner}_$$mode.rpt ]; then cat $(FLAT_DIR)/$${corner}_$$mode.rpt; \

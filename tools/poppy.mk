@@ -140,3 +140,44 @@ reset-x-bad:
 	@diff -u $(RESET_BAD_CASE)/expected_failures.txt $(GATESIM_DIR)/reset-x-bad.fails \
 	  || { echo "FAIL reset-x-bad: the check failed otherwise than expected"; exit 1; }
 	@echo "PASS reset-x-bad: the reset check found $$(paste -s -d ' ' $(GATESIM_DIR)/reset-x-bad.fails) unknown, as expected"
+
+# port traces of the testbench on the routed top, one file a run, for the
+# latency comparison of two netlists (mk/revb.mk); the monitor is bound in only
+# here, so the bench's own runs are unchanged
+TRACE_TESTS ?= axi lite
+TRACE_DIR ?= $(BUILD)/port_trace
+TRACE_REVA_NETLIST ?= $(GATESIM_TOP_NETLIST)
+TRACE_REVB_NETLIST ?= $(BUILD)/kvpu_top_revb/final/kvpu_top.v
+
+# $(1) folder under TRACE_DIR, $(2) top netlist
+define port_traces
+dir=$(TRACE_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir/logs; \
+for file in $(2) $(GATESIM_CLUSTER_NETLIST) $(ASAP7_CELL_SOURCES) $(GATESIM_MODELS); do \
+  [ -f $$file ] || { echo "FAIL port-traces-$(1): $$file is missing"; exit 1; }; \
+done; \
+$(gatesim_cells); \
+status=0; \
+for test in $(TRACE_TESTS); do \
+  log=$$dir/logs/$$test.log; \
+  start=$$(date +%s.%N); code=0; \
+  timeout $(GATESIM_TIMEOUT) poppy sim tb/kvpu_tb.sv tb/port_trace.sv $(2) $(GATESIM_CLUSTER_NETLIST) $(GATESIM_CELLS) \
+    -nospecify --top kvpu_tb --seed $(GATESIM_SEED) --threads $(POPPY_THREADS) \
+    +test=$$test +period_ns=$(BENCH_PERIOD_NS) +trace_ports=$$dir/$$test.trace > $$log 2>&1 || code=$$?; \
+  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+     && tail -n 1 $$dir/$$test.trace | grep -q ' end$$'; then \
+    echo "PASS port-traces-$(1) $$test: $$(wc -l < $$dir/$$test.trace) trace lines (simulation $$seconds s)"; \
+  else \
+    tail -n 5 $$log; echo "FAIL port-traces-$(1) $$test: exit $$code, no passing run with a whole trace (see $$log)"; status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+.PHONY: port-traces-reva port-traces-revb
+
+port-traces-reva:
+	@$(call port_traces,reva,$(TRACE_REVA_NETLIST))
+
+port-traces-revb:
+	@$(call port_traces,revb,$(TRACE_REVB_NETLIST))
