@@ -53,6 +53,8 @@ step flow-cluster make handoff-cluster
 step gate-cluster make test-flow-gate flow-gate-cluster
 step flow-top make handoff-top
 step gate-top make flow-gate-top
+step flow-revb make handoff-revb
+step checks-revb make test-revb-checks check-final-revb cluster-instances axi-pins
 step early-cluster make early-cluster SIGNOFF_CORES=4
 step early-top make early-top SIGNOFF_CORES=4
 step floorplan-check make check-floorplan check-final-cluster check-final-top
@@ -60,6 +62,7 @@ step vt-share make check-vt
 step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
 step equiv-cluster make equiv-cluster EQUIV_STAGE=final
 step equiv-top make equiv-top EQUIV_STAGE=final
+step equiv-revb make equiv-revb
 
 wait
 for name in bench-cluster bench-top; do

@@ -1,0 +1,80 @@
+source /opt/signoff/sdc.tcl
+
+# clk
+set period 847
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25.5 [get_clocks clk]
+
+# clk_lite
+# the divider's clock gate opens on every second cycle of clk, so its output rises on every second
+# rising edge of clk and falls with the next falling edge: edges 1, 2 and 5 of clk. The clock is
+# made on the gate's output pin because that pin is where the divided clock first exists.
+set divider_gate [get_pins -hierarchical -filter "full_name =~ *clock_div*GCLK" *GCLK]
+create_generated_clock -name clk_lite -source [get_ports clk] -edges {1 2 5} $divider_gate
+set_clock_uncertainty -setup 50.9 [get_clocks clk_lite]
+set_clock_uncertainty -hold 8 [get_clocks {clk clk_lite}]
+
+# mode
+# functional operation: the clock gates obey their enables and the scan flops take their data input
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the shared-bank macros have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# AXI4 port
+# revision B tightens both directions from 40% to 52% of the period
+set outside [at_mean_arrival clk]
+set inputs [get_ports axi_* -filter "direction == input"]
+set outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$outside -max [expr {0.52 * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.52 * $period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# operation link
+# revision B tightens the inputs from 40% to 50%; the outputs stay at 40%
+set inputs [get_ports op_* -filter "direction == input"]
+set outputs [get_ports op_* -filter "direction == output"]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.40 * $period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# AXI4-Lite port
+set lite_outside [at_mean_arrival clk_lite]
+set inputs [get_ports lite_* -filter "direction == input"]
+set outputs [delete_from_list [get_ports lite_* -filter "direction == output"] [get_ports lite_phase]]
+set_input_delay {*}$lite_outside -max [expr {0.45 * 2 * $period}] $inputs
+set_input_delay {*}$lite_outside -min 0 $inputs
+set_output_delay {*}$lite_outside -max [expr {0.45 * 2 * $period}] $outputs
+set_output_delay {*}$lite_outside -min 0 $outputs
+# lite_phase is a clk register that tells the master where clk_lite rises
+set_output_delay {*}$outside -max [expr {0.45 * $period}] [get_ports lite_phase]
+set_output_delay {*}$outside -min 0 [get_ports lite_phase]
+
+# resets
+# rst_n and rst_lite_n are asserted asynchronously and reach only the clear pins of the two
+# kvpu_reset_sync stages, whose release the synchronizer retimes. Their wires are held to one clk
+# period, counted without clock latency, and get no hold check.
+set resets [get_ports {rst_n rst_lite_n}]
+set_max_delay -ignore_clock_latency $period -from $resets
+set_false_path -hold -from $resets
+
+# scan chains
+# They get the budget of the clk ports, which they meet with ease, in place of a false path that
+# would match no path until the chains are stitched.
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
