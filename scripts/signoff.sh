@@ -6,6 +6,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv in place
+# of comparing them, for a run that sets new reference figures
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 log_dir=build/signoff-run
 mkdir -p "$log_dir"
 results=()
@@ -30,7 +34,9 @@ verdict() {
   local level=$1
   local start=$SECONDS
   echo "=== signoff-$level"
-  signoff run signoff/$level.toml -j "$cores" --out build/signoff/$level > "$log_dir/signoff-$level.log" 2>&1
+  local name=$level
+  [ "$level" = kvpu_top_revb ] && name=kvpu_top-revb
+  signoff run signoff/$level.toml -j "$cores" "${record[@]}" --out build/signoff/$name > "$log_dir/signoff-$level.log" 2>&1
   local last
   last=$(tail -n 1 "$log_dir/signoff-$level.log")
   echo "$last"
@@ -53,11 +59,26 @@ step gate-top make flow-gate-top
 step bump-sources make bump-sources-check
 verdict kvpu_top
 
-# own checks on the signed-off netlists and parasitics
-step flat-timing make flat-timing FLAT_SPEF_TAG_slow=SS FLAT_SPEF_TAG_fast=FF \
+# revision B: the ECO on revision A's routed top, its own checks against
+# revision A, its proof against the RTL, then its sign-off
+step flow-revb make handoff-revb
+step checks-revb make check-final-revb cluster-instances axi-pins
+step equiv-revb make equiv-revb
+verdict kvpu_top_revb
+
+# own checks on the signed-off netlists and parasitics of both revisions
+step flat-timing make flat-timing FLAT_SPEF_TAG_slow=SS FLAT_SPEF_TAG_typical=TT FLAT_SPEF_TAG_fast=FF \
   FLAT_TOP_NETLIST=build/signoff/kvpu_top/layout/final.v FLAT_TOP_SPEF=build/signoff/kvpu_top/parasitics/%.spef \
   FLAT_BLOCK_NETLIST=build/signoff/kvpu_cluster/layout/final.v FLAT_BLOCK_SPEF=build/signoff/kvpu_cluster/parasitics/%.spef
+step flat-timing-revb make flat-timing FLAT_DIR=build/flat-revb \
+  FLAT_SPEF_TAG_slow=SS FLAT_SPEF_TAG_typical=TT FLAT_SPEF_TAG_fast=FF FLAT_SDC_func=constraints/kvpu_top_revb_func.sdc \
+  FLAT_TOP_NETLIST=build/signoff/kvpu_top-revb/layout/final.v FLAT_TOP_SPEF=build/signoff/kvpu_top-revb/parasitics/%.spef \
+  FLAT_BLOCK_NETLIST=build/signoff/kvpu_cluster/layout/final.v FLAT_BLOCK_SPEF=build/signoff/kvpu_cluster/parasitics/%.spef
 step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
+step gatesim-revb make scan-shift-top reset-x-top GATESIM_DIR=build/gatesim-revb \
+  GATESIM_TOP_NETLIST=build/kvpu_top_revb/final/kvpu_top.v
+step latency-revb make trace-compare
+step drop-sum make drop-sum
 
 echo
 printf '%s\n' "${results[@]}"

@@ -19,13 +19,14 @@ add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {4
 # The drop analysis takes each cluster's current at the middle of each of its
 # M6 supply pins. The M7 straps of each net stand 3.585 um apart, 53 pitches
 # between the west and east clusters' middles, and a VDD and VSS pair
-# straddles each middle 0.544 um either side, so that every pin middle is
-# that close to a via stack of its net. M8 and M9 straps are at the kit's
-# widest (2.0 um) with each net every 7.2 um, so that a 16 um bump pad
+# straddles each middle at the least spacing that keeps a free track between
+# them, so that the M6 run from a pin middle to its via stack is 0.32 um.
+# M8 and M9 straps are at the kit's widest (2.0 um) and closest spacing for
+# that width (1.0 um), with each net every 6.0 um, so that a 16 um bump pad
 # covers two straps of its own net.
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.544} -pitch {3.585} -offset {3.407}
-add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.6} -pitch {7.2} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.6} -pitch {7.2} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.096} -pitch {3.585} -offset {3.631}
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {4.0}
 
 # Cut pitches above M6 follow the kit's via spacing: the default arrays put
 # V6 cuts 34 nm apart where 45 are needed, and V8 arrays fail the GDS wire

@@ -119,11 +119,21 @@ proc spread_pins {names edge layer from to} {
 }
 
 # AXI4 (rev A) on the north edge above the AXI4 port logic at the spine's
-# west end. Over u_cluster0 only M7 carries the wires down, so the pins span
+# west end, in the DMA fabric's pin order from the west end. Over u_cluster0 only M7 carries the wires down, so the pins span
 # at least what M7 holds at half of the tracks that the straps with their
 # pin margins (44%) and the router's adjustment (25%) leave; spread over the
 # whole cluster, the far pins gave the ready inputs long wires.
-set axi [port_names {axi_*}]
+set axi {}
+set stream [open $::env(AXI_PIN_ORDER)]
+foreach line [split [read $stream] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend axi [string trim $line]
+  }
+}
+close $stream
+if {[lsort -dictionary $axi] ne [port_names {axi_*}]} {
+  utl::error FLW 105 "the AXI4 pin order does not list the AXI4 ports"
+}
 set m7_pitch [expr {double([[[ord::get_db_tech] findLayer M7] getPitch]) / $dbu}]
 set axi_span [expr {max($row_x0 - 2.0, [llength $axi] * $m7_pitch / (0.56 * 0.75 * 0.5))}]
 spread_pins $axi top M7 1.0 [expr {min($cluster_w, 1.0 + $axi_span)}]
