@@ -11,8 +11,8 @@ REVB_FINAL = $(REVB_WORK)/final
 REVB_SDC_func ?= $(KVPU_ROOT)/constraints/kvpu_top_revb_func.sdc
 REVB_SDC_shift ?= $(KVPU_ROOT)/constraints/kvpu_top_shift.sdc
 REVB_SETUP_MARGIN ?= 5
-REVB_FILES = $(KVPU_ROOT)/flow/eco/revb.tcl $(KVPU_ROOT)/flow/eco/setup.tcl $(KVPU_ROOT)/flow/eco/hold.tcl $(KVPU_ROOT)/scripts/axi_pins.py \
-  $(KVPU_ROOT)/doc/integration.rst $(REVB_SDC_func) $(REVB_SDC_shift) $(kvpu_top_SDC)
+REVB_FILES = $(KVPU_ROOT)/flow/eco/revb.tcl $(KVPU_ROOT)/flow/eco/setup.tcl $(KVPU_ROOT)/flow/eco/hold.tcl \
+  $(TOP_AXI_PIN_ORDER) $(REVB_SDC_func) $(REVB_SDC_shift) $(kvpu_top_SDC)
 
 REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(kvpu_top_ROUTE_CONFIG) WORK_HOME=$(REVB_WORK) KVPU_ROOT=$(KVPU_ROOT) \
@@ -20,14 +20,13 @@ REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(kvpu_top_NETLIST)) SDC_FILE=$(abspath $(kvpu_top_SDC)) $(kvpu_top_EXTRA)
 
 # the start is revision A's final database, so the stamp follows its content
-$(REVB_STAMPS)/eco.hash: $(kvpu_top_STAMPS)/final.done pnr-always
+$(REVB_STAMPS)/eco.hash: $(kvpu_top_STAMPS)/final.done $(TOP_AXI_PIN_ORDER) pnr-always
 	$(call pnr_stamp,$@,$(kvpu_top_RESULTS)/6_final.odb $(REVB_FILES),$(kvpu_top_SETTINGS) margin=$(REVB_SETUP_MARGIN))
 
 $(REVB_STAMPS)/eco.done: $(REVB_STAMPS)/eco.hash
 	rm -rf $(REVB_WORK)/results $(REVB_WORK)/reports $(REVB_WORK)/logs $(REVB_FINAL)
 	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
-	$(FLOW_PYTHON) $(KVPU_ROOT)/scripts/axi_pins.py --order $(KVPU_ROOT)/doc/integration.rst --print \
-	  > $(REVB_RESULTS)/axi_pin_order.txt
+	cp $(TOP_AXI_PIN_ORDER) $(REVB_RESULTS)/axi_pin_order.txt
 	$(REVB_ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-DONT_USE_CELLS print-FILL_CELLS \
 	  print-PLATFORM_DIR print-RCX_RULES print-ECO_HOLD_MARGIN \
 	  | sed -E 's/^([A-Z_]+): (.*)/export \1="\2"/' > $(REVB_LOGS)/settings.sh
