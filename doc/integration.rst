@@ -176,8 +176,8 @@ runs LSB first.
      - north, over ``u_cluster0``
      - west end
      - M7
-     - 0.384 um (six tracks)
-     - 157.1 um, centred on ``u_cluster0``
+     - the M7 tracks clear of the supply straps, 0.30 um on average
+     - 123.9 um, from x = 1.1 um
    * - B
      - west, on the spine
      - south end
@@ -185,9 +185,11 @@ runs LSB first.
      - 0.336 um (seven tracks)
      - 137.4 um, centred on the spine
 
-The revision B pins fit the 146 um spine with about 4 um to spare at each
-end. The exact coordinates of every pin are in the abstract of each
-revision.
+The revision A pins run from x = 1.1 um to 125.0 um over ``u_cluster0``,
+above the AXI4 port logic at the spine's west end, and skip the M7 tracks
+under and beside the supply straps. The revision B pins fit the 146 um
+spine with about 4 um to spare at each end. The exact coordinates of every
+pin are in the abstract of each revision.
 
 Power and bumps
 ---------------
@@ -222,7 +224,7 @@ nets. The top grid must therefore place at least one M9 strap of each net
 under every pad, so that each bump lands on a strap of its own net. With
 M9 straps 2.0 um wide this holds wherever the array falls if the straps of
 each net repeat at most every 14.0 um (the pad width less one strap); they
-repeat every 7.2 um, so every pad covers two straps of its own net. The IR
+repeat every 6.0 um, so every pad covers two straps of its own net. The IR
 analysis feeds each net at its bumps, taking each bump as points 2 um apart
 along every strap of its net under the pad, where the pad's via array
 lands.
@@ -257,44 +259,119 @@ shift rate.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The cluster views are
-the same for both revisions, because the ECO does not touch the clusters.
+``make handoff`` collects the views into ``build/handoff`` once both levels
+are routed and revision B is made. The cluster views are the same for both
+revisions, because the ECO does not touch the clusters. Every folder holds a
+``MANIFEST.txt`` with the SHA-256 sum of each file.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - ``kvpu_cluster``
-     - ``kvpu_top`` revision A
-     - ``kvpu_top`` revision B
+     - ``kvpu_top_a`` (revision A)
+     - ``kvpu_top_b`` (revision B)
    * - GDS
-     - yes
-     - yes, with the cluster GDS merged
-     - yes, with the cluster GDS merged
+     - ``kvpu_cluster.gds``
+     - ``kvpu_top.gds``, with the cluster GDS merged
+     - ``kvpu_top.gds``, with the cluster GDS merged
    * - LEF abstract
-     - yes
-     - yes
-     - yes
-   * - Liberty timing model, slow and fast corners
-     - yes
-     - yes
-     - yes
+     - ``kvpu_cluster.lef``
+     - ``kvpu_top.lef``
+     - ``kvpu_top.lef``
+   * - Liberty timing model
+     - ``kvpu_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``kvpu_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``kvpu_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - Verilog netlist
-     - yes
-     - yes
-     - yes, from the ECO
-   * - SPEF, each corner
-     - yes
-     - yes
-     - yes
-   * - SDC, func and shift
-     - yes
-     - yes
-     - yes, with the tighter revision B budgets
-   * - ECO scripts
-     -
-     -
-     - yes
+     - ``kvpu_cluster.v``
+     - ``kvpu_top.v``
+     - ``kvpu_top.v``, from the ECO
+   * - SPEF
+     - ``kvpu_cluster_slow.spef``, ``_fast.spef``
+     - ``kvpu_top_slow.spef``, ``_fast.spef``
+     - ``kvpu_top_slow.spef``, ``_fast.spef``
+   * - SDC
+     - ``kvpu_cluster_func.sdc``, ``_shift.sdc``
+     - ``kvpu_top_func.sdc``, ``_shift.sdc``
+     - ``kvpu_top_func.sdc``, ``_shift.sdc``, with the revision B budgets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Process
+     - Supply
+     - Temperature
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``typical``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+
+Each Liberty model is written from the routed layout with its extracted
+parasitics and propagated clocks, so its arcs include the clock insertion.
+Each corner is written in a session of its own, because with several
+corners loaded every model would get the slow clock-to-output delays. The
+models are written from the constraints that the layout was built with,
+without a driving cell on the inputs, which would otherwise count into every
+arc. In the top models the clusters are timed by their own models. ASAP7 has
+one set of extraction rules, so the slow and fast SPEF files hold the same
+parasitics, to rounding.
+
+The SDC files are the sign-off constraints of each mode and stand alone.
+They hold plain SDC commands only, with every value resolved, no Tcl
+variable and no ``source`` of another file. Times are in ps and loads in fF.
+They were resolved on the routed layout at the slow corner, with propagated
+clocks. Every port delay names a ``-reference_pin``, the register clock pin
+nearest the mean clock arrival, so that the budgets of the Design plan count
+from the mean arrival of the routed tree. Because these pins name registers
+of the hand-off netlist, an SDC fits only the netlist in its own folder. The
+files also hold the case analysis of the mode pins, the derates (5% on cells
+and nets, 10% on the SRAM macros, which have a typical view only), the
+driving cell and the output loads. Every exception keeps its written reason
+as a comment. Revision B's files set the AXI4 input and output delays at 52%
+of the period and the operation link inputs at 50%, where revision A has
+40%.
+
+Each SDC file is read in a fresh OpenROAD session on the netlist of its
+folder, with the cluster and SRAM views as macros. It must give no error or
+warning, match every port, pin, cell and clock that it names, and give each
+reference pin a rising edge of its clock. ``make check-handoff-sdc`` repeats
+this check after showing that it fails on an SDC that sources another file,
+on one that names a missing port and on one whose reference pin gets no
+clock edge.
+
+The cluster's shift SDC passes this check with one recorded exception. Its
+reference pin is a register behind a clock gate, and ASAP7's clock gate
+passes no rising edge in OpenSTA while case analysis holds its test enable
+at 1. An OpenSTA-based timer therefore leaves that pin, and every register
+behind a clock gate, without a clock in the shift mode, so the cluster's
+port paths are not timed there. Sign-off times these registers, and so does
+a timer that propagates the clock through the gate.
+
+The ECO scripts that make revision B from revision A are part of the
+hand-off and stand in the repository, not in ``build/handoff``:
+``flow/eco/revb.tcl`` (the AXI4 pin move, the buffers of the old pins taken
+out and the moved nets repaired and routed again), ``flow/eco/setup.tcl``
+and ``flow/eco/hold.tcl`` (setup and hold rounds on extracted parasitics),
+the make stage ``eco-revb`` in tools/, revision B's constraints
+(``constraints/kvpu_top_revb_func.sdc``) and its sign-off configuration
+(``signoff/kvpu_top_revb.toml``). Revision B needs no RTL or testbench
+change, so no patch is applied to a copy of either.
+
+What revision B changes for the SoC: the AXI4 pins move to the west edge,
+on M4, in the same pin order; the AXI4 budgets tighten to 52% and the
+operation link's inputs to 50% of the ``clk`` period; every other pin, the
+clock tree, the outline, the bump sites and the cluster views stay as in
+revision A.
 
 The ASAP7 SRAM models have no layout, so the SRAM macros are empty cells in
 every GDS. The views rest on the typical-only SRAM models, and every timing

@@ -105,6 +105,8 @@ def read_order(path):
     header = [cell.strip() for cell in place_rows[0][0]]
     for row in place_rows[0][1:]:
         cells = dict(zip(header, (cell.strip() for cell in row)))
+        # a row without a fixed pitch and a centre stands, and only a check
+        # of that revision fails on it
         try:
             centre = re.search(r"centred on (?:``(\S+)``|(the spine))", cells["Span"])
             revisions[cells["Revision"]] = {
@@ -115,7 +117,7 @@ def read_order(path):
                 "centre": centre.group(1) or "spine",
             }
         except (KeyError, AttributeError, IndexError, ValueError):
-            raise CheckError("revision row %s is not understood" % row)
+            revisions[cells.get("Revision", "?")] = "revision row %s is not understood" % row
     return order, revisions
 
 
@@ -296,6 +298,8 @@ def main():
             raise CheckError("--def is needed unless --print is given")
         if args.revision not in revisions:
             raise CheckError("revision %s is not in the revision table" % args.revision)
+        if isinstance(revisions[args.revision], str):
+            raise CheckError(revisions[args.revision])
         failures, figures = check(read_def(args.def_file), order, revisions[args.revision], read_sizes(args.lef))
     except (OSError, CheckError) as error:
         print("FAIL axi_pins: could not run: %s" % error)

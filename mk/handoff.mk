@@ -1,0 +1,238 @@
+# hand-off views of the cluster and of each top revision, from the final
+# views and databases of the levels, which must be built first
+
+FLOW_HOME ?= /opt/orfs/flow
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HANDOFF_KIT = $(HANDOFF_WORK)/kit.sh
+HANDOFF_TIMER ?= openroad
+HANDOFF_REVISIONS ?= a b
+HANDOFF_MODES = func shift
+
+# cluster
+HANDOFF_CLUSTER = $(HANDOFF_DIR)/kvpu_cluster
+HANDOFF_CLUSTER_FINAL ?= $(BUILD)/kvpu_cluster/final
+HANDOFF_CLUSTER_DB ?= $(BUILD)/kvpu_cluster/results/asap7/kvpu_cluster/base/6_final.odb
+HANDOFF_CLUSTER_SDC_func ?= constraints/kvpu_cluster_func.sdc
+HANDOFF_CLUSTER_SDC_shift ?= constraints/kvpu_cluster_shift.sdc
+HANDOFF_CLUSTER_MACRO_LEFS = $(HANDOFF_PLATFORM)/lef/fakeram7_256x32.lef
+HANDOFF_CLUSTER_MACRO_LIBS = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+
+# In the shift mode the cluster's reference pin is a register behind a clock
+# gate. ASAP7's clock gate passes no rising edge in OpenSTA while case
+# analysis holds its test enable at 1, so the check's timer leaves that pin,
+# and every gated register, without a clock; sign-off times them.
+HANDOFF_CLUSTER_WAIVE_shift = clock gate held open by test_mode passes no rising edge in OpenSTA
+
+# top revisions
+# The view SDC is the one that the layout was built with. It shapes only the
+# Liberty models, and the hand-off SDC are those of sign-off.
+HANDOFF_TOP_WORK_a ?= $(BUILD)/kvpu_top
+HANDOFF_TOP_WORK_b ?= $(BUILD)/kvpu_top_revb
+HANDOFF_TOP_SDC_func_a ?= constraints/kvpu_top_func.sdc
+HANDOFF_TOP_SDC_shift_a ?= constraints/kvpu_top_shift.sdc
+HANDOFF_TOP_SDC_func_b ?= constraints/kvpu_top_revb_func.sdc
+HANDOFF_TOP_SDC_shift_b ?= constraints/kvpu_top_shift.sdc
+HANDOFF_TOP_VIEW_SDC_a ?= constraints/kvpu_top_flow.sdc
+HANDOFF_TOP_VIEW_SDC_b ?= constraints/kvpu_top_flow.sdc
+HANDOFF_TOP_TITLE_a = kvpu_top revision A
+HANDOFF_TOP_TITLE_b = kvpu_top revision B
+HANDOFF_TOP_MACRO_LEFS = $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef $(HANDOFF_CLUSTER)/kvpu_cluster.lef
+handoff_top_macro_libs = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_CLUSTER)/kvpu_cluster_$(1).lib
+
+.PHONY: handoff check-handoff-sdc test-check-handoff-sdc test-handoff-write-sdc
+handoff_verdicts = for check in $(HANDOFF_CHECKS); do \
+  echo "$$(basename $$(dirname $$check))/$$(basename $$check .check).sdc: $$(tail -n 1 $$check)"; done
+
+# the kit's standard-cell views for each corner, as the cluster's flow names them
+handoff_print = $(shell $(HANDOFF_FLOW_PRINT) $(addprefix print-,$(1)) | sed 's/^[A-Z_]*: //')
+
+$(HANDOFF_KIT): flow/kvpu_cluster/config.mk
+	@mkdir -p $(@D)
+	{ echo 'KIT_LEFS="$(strip $(call handoff_print,TECH_LEF SC_LEF) \
+	    $(filter-out $(HANDOFF_CLUSTER_MACRO_LEFS),$(call handoff_print,ADDITIONAL_LEFS)))"'; \
+	  echo 'KIT_LIBS_slow="$(strip $(call handoff_print,WC_NLDM_LIB_FILES))"'; \
+	  echo 'KIT_LIBS_typical="$(strip $(call handoff_print,TC_NLDM_LIB_FILES))"'; \
+	  echo 'KIT_LIBS_fast="$(strip $(call handoff_print,BC_NLDM_LIB_FILES))"'; } > $@.new
+	. $@.new && for file in $$KIT_LEFS $$KIT_LIBS_slow $$KIT_LIBS_typical $$KIT_LIBS_fast; do \
+	  [ -f $$file ] || { echo "$$file is missing"; exit 1; }; done \
+	  && [ -n "$$KIT_LEFS" ] && [ -n "$$KIT_LIBS_slow" ] && [ -n "$$KIT_LIBS_typical" ] && [ -n "$$KIT_LIBS_fast" ]
+	mv $@.new $@
+
+# constraints resolved on the routed layout at the slow corner: the port
+# delays count from the register clock pin nearest the tree's mean arrival
+# $(1) written SDC, $(2) project SDC, $(3) database, $(4) parasitics, $(5) macro Liberty
+define handoff_resolve_sdc
+$(1): $(2) $(3) $(4) $(5) $$(HANDOFF_KIT) flow/handoff/write_sdc.tcl flow/handoff/queries.tcl
+	@mkdir -p $$(@D)
+	. $$(HANDOFF_KIT) && HANDOFF_LIBS="$$$$KIT_LIBS_slow $(5)" LAYOUT_DB=$(strip $(3)) \
+	  HANDOFF_SPEF=$(strip $(4)) HANDOFF_SDC=$(strip $(2)) HANDOFF_SDC_OUT=$$@.new \
+	  $$(HANDOFF_SESSION) flow/handoff/write_sdc.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	mv $$@.new $$@
+endef
+
+# each exception keeps its reason from the project SDC
+# $(1) hand-off SDC, $(2) written SDC, $(3) project SDC, $(4) level, $(5) mode
+define handoff_sdc
+$(1): $(2) scripts/sdc_reasons.py scripts/sdc_text.py
+	python3 scripts/sdc_reasons.py --project $(3) --written $(2) --out $$@ \
+	  --note "$(strip $(4)), $(strip $(5)) mode: $(strip $(3)) resolved on the routed layout at the slow corner, with" \
+	  --note "port delays from the register clock pin nearest the tree's mean arrival (-reference_pin)"
+endef
+
+# the SDC read alone in a fresh timer session on the hand-off netlist
+# $(1) report, $(2) hand-off SDC, $(3) netlist, $(4) design, $(5) macro LEF, $(6) macro Liberty,
+# $(7) reason under which a reference pin that its clock does not reach passes
+define handoff_check_sdc
+$(1): $(2) $(3) $(5) $(6) $$(HANDOFF_KIT) scripts/check_handoff_sdc.py scripts/check_handoff_sdc.tcl \
+    scripts/sdc_text.py flow/handoff/queries.tcl
+	@mkdir -p $$(@D)
+	. $$(HANDOFF_KIT) && python3 scripts/check_handoff_sdc.py --sdc $(2) --netlist $(3) --top $(4) \
+	  --lef $$$$KIT_LEFS $(5) --lib $$$$KIT_LIBS_slow $(6) --timer $$(HANDOFF_TIMER) --log $$@.log \
+	  $(if $(strip $(7)),--waive-unclocked "$(strip $(7))") \
+	  > $$@.new || { cat $$@.new; echo "$(strip $(2)) does not stand alone (see $$@.log)"; exit 1; }
+	mv $$@.new $$@
+endef
+
+# cluster: the views of its own hand-off, and its SDC
+HANDOFF_CLUSTER_FILES = $(addprefix $(HANDOFF_CLUSTER)/kvpu_cluster,.gds .lef .v \
+  _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).check)
+
+$(HANDOFF_CLUSTER)/kvpu_cluster%: $(HANDOFF_CLUSTER_FINAL)/kvpu_cluster%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_resolve_sdc,$(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).written.sdc,\
+    $(HANDOFF_CLUSTER_SDC_$(mode)),$(HANDOFF_CLUSTER_DB),$(HANDOFF_CLUSTER_FINAL)/kvpu_cluster_slow.spef,\
+    $(HANDOFF_CLUSTER_MACRO_LIBS)))\
+  $(eval $(call handoff_sdc,$(HANDOFF_CLUSTER)/kvpu_cluster_$(mode).sdc,\
+    $(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).written.sdc,$(HANDOFF_CLUSTER_SDC_$(mode)),kvpu_cluster,$(mode)))\
+  $(eval $(call handoff_check_sdc,$(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).check,\
+    $(HANDOFF_CLUSTER)/kvpu_cluster_$(mode).sdc,$(HANDOFF_CLUSTER)/kvpu_cluster.v,kvpu_cluster,\
+    $(HANDOFF_CLUSTER_MACRO_LEFS),$(HANDOFF_CLUSTER_MACRO_LIBS),$(HANDOFF_CLUSTER_WAIVE_$(mode)))))
+
+$(HANDOFF_CLUSTER)/MANIFEST.txt: $(HANDOFF_CLUSTER_FILES) $(filter $(HANDOFF_WORK)/kvpu_cluster/%,$(HANDOFF_CHECKS))
+	cd $(@D) && sha256sum $(notdir $(HANDOFF_CLUSTER_FILES)) > $(@F).new && mv $(@F).new $(@F)
+
+# top revision $(1): GDS and netlist of its final views; abstract, Liberty at
+# each corner (a session each, so that a view gets its corner's delays
+# alone) and parasitics from its database; SDC for each mode
+define handoff_top
+HANDOFF_TOP_$(1) = $$(HANDOFF_DIR)/kvpu_top_$(1)
+HANDOFF_TOP_FINAL_$(1) = $$(HANDOFF_TOP_WORK_$(1))/final
+HANDOFF_TOP_DB_$(1) = $$(HANDOFF_TOP_WORK_$(1))/results/asap7/kvpu_top/base/6_final.odb
+HANDOFF_TOP_FILES_$(1) = $$(addprefix $$(HANDOFF_DIR)/kvpu_top_$(1)/kvpu_top,.gds .lef .v \
+  _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+HANDOFF_CHECKS += $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check)
+
+$$(HANDOFF_TOP_$(1))/kvpu_top.gds $$(HANDOFF_TOP_$(1))/kvpu_top.v: $$(HANDOFF_TOP_$(1))/%: $$(HANDOFF_TOP_FINAL_$(1))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF_TOP_$(1))/kvpu_top.lef: $$(HANDOFF_TOP_DB_$(1)) flow/scripts/write_abstract.tcl
+	@mkdir -p $$(@D) $$(HANDOFF_WORK)/kvpu_top_$(1)
+	LAYOUT_DB=$$< LAYOUT_LEF=$$@.new $$(HANDOFF_SESSION) flow/scripts/write_abstract.tcl \
+	  > $$(HANDOFF_WORK)/kvpu_top_$(1)/abstract.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_WORK)/kvpu_top_$(1)/abstract.log; exit 1; }
+	mv $$@.new $$@
+
+$$(eval $$(call handoff_resolve_sdc,$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.written.sdc,\
+  $$(HANDOFF_TOP_VIEW_SDC_$(1)),$$(HANDOFF_TOP_DB_$(1)),$$(HANDOFF_TOP_FINAL_$(1))/kvpu_top.spef,\
+  $$(call handoff_top_macro_libs,slow)))
+
+# set_driving_cell is left out of the views' SDC, because it would count into every arc
+$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.sdc: $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.written.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$$(foreach corner,slow typical fast,$$(eval $$(call handoff_top_view,$(1),$$(corner))))
+
+$$(foreach mode,$$(HANDOFF_MODES),\
+  $$(eval $$(call handoff_resolve_sdc,$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).written.sdc,\
+    $$(HANDOFF_TOP_SDC_$$(mode)_$(1)),$$(HANDOFF_TOP_DB_$(1)),$$(HANDOFF_TOP_FINAL_$(1))/kvpu_top.spef,\
+    $$(call handoff_top_macro_libs,slow)))\
+  $$(eval $$(call handoff_sdc,$$(HANDOFF_TOP_$(1))/kvpu_top_$$(mode).sdc,\
+    $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).written.sdc,$$(HANDOFF_TOP_SDC_$$(mode)_$(1)),\
+    $$(HANDOFF_TOP_TITLE_$(1)),$$(mode)))\
+  $$(eval $$(call handoff_check_sdc,$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check,\
+    $$(HANDOFF_TOP_$(1))/kvpu_top_$$(mode).sdc,$$(HANDOFF_TOP_$(1))/kvpu_top.v,kvpu_top,\
+    $$(HANDOFF_TOP_MACRO_LEFS),$$(call handoff_top_macro_libs,slow),$$(HANDOFF_TOP_WAIVE_$$(mode)_$(1)))))
+
+$$(HANDOFF_TOP_$(1))/MANIFEST.txt: $$(HANDOFF_TOP_FILES_$(1)) \
+    $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check)
+	cd $$(@D) && sha256sum $$(notdir $$(HANDOFF_TOP_FILES_$(1))) > $$(@F).new && mv $$(@F).new $$(@F)
+endef
+
+# Liberty and parasitics of top revision $(1) at corner $(2); the typical
+# parasitics are not handed off
+define handoff_top_view
+HANDOFF_SPEF_DIR_$(1)_$(2) = $$(if $$(filter typical,$(2)),$$(HANDOFF_WORK)/kvpu_top_$(1),$$(HANDOFF_TOP_$(1)))
+HANDOFF_SPEF_$(1)_$(2) = $$(HANDOFF_SPEF_DIR_$(1)_$(2))/kvpu_top_$(2).spef
+
+$$(HANDOFF_TOP_$(1))/kvpu_top_$(2).lib $$(HANDOFF_SPEF_$(1)_$(2)) &: \
+    $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.sdc $$(HANDOFF_TOP_DB_$(1)) $$(call handoff_top_macro_libs,$(2)) \
+    $$(HANDOFF_KIT) flow/scripts/write_routed_view.tcl
+	@mkdir -p $$(HANDOFF_TOP_$(1))
+	. $$(HANDOFF_KIT) && VIEW_LIBS="$$$$KIT_LIBS_$(2) $$(call handoff_top_macro_libs,$(2))" \
+	  VIEW_SDC=$$< VIEW_RC=$$(HANDOFF_PLATFORM)/setRC.tcl VIEW_RCX=$$(HANDOFF_PLATFORM)/rcx_patterns.rules \
+	  VIEW_NAME=kvpu_top_$(2) VIEW_LIB=$$(HANDOFF_TOP_$(1))/kvpu_top_$(2).lib.new \
+	  VIEW_SPEF=$$(HANDOFF_SPEF_$(1)_$(2)) LAYOUT_DB=$$(HANDOFF_TOP_DB_$(1)) \
+	  $$(HANDOFF_SESSION) flow/scripts/write_routed_view.tcl \
+	  > $$(HANDOFF_WORK)/kvpu_top_$(1)/view_$(2).log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_WORK)/kvpu_top_$(1)/view_$(2).log; exit 1; }
+	mv $$(HANDOFF_TOP_$(1))/kvpu_top_$(2).lib.new $$(HANDOFF_TOP_$(1))/kvpu_top_$(2).lib
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top,$(revision))))
+
+handoff: test-check-handoff-sdc test-handoff-write-sdc $(HANDOFF_CLUSTER)/MANIFEST.txt \
+  $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/kvpu_top_$(revision)/MANIFEST.txt)
+	@$(handoff_verdicts)
+
+# the check must pass a plain SDC and fail one that sources the sign-off
+# installation's sdc.tcl, one that names a port that the netlist lacks and
+# one whose reference pin sits behind a clock gate held open by case analysis
+HANDOFF_BAD = tests/cases/handoff_sdc_bad
+HANDOFF_BAD_OUT = $(HANDOFF_WORK)/handoff_sdc_bad
+handoff_check_case = python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF_BAD)/$(1).sdc \
+  --netlist $(HANDOFF_BAD)/pair.v --top pair \
+  --lef $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef $(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --lib $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  --timer $(HANDOFF_TIMER) --log $(HANDOFF_BAD_OUT)/$(1).log > $(HANDOFF_BAD_OUT)/$(1).out 2>&1
+
+test-check-handoff-sdc:
+	@mkdir -p $(HANDOFF_BAD_OUT)
+	@$(call handoff_check_case,good) || { cat $(HANDOFF_BAD_OUT)/good.out; \
+	  echo "check_handoff_sdc failed a plain SDC"; exit 1; }
+	@rm -f $(HANDOFF_BAD_OUT)/failures.txt
+	@for case in sources_file missing_port unclocked_reference; do \
+	  if $(call handoff_check_case,$$case); then cat $(HANDOFF_BAD_OUT)/$$case.out; \
+	    echo "check_handoff_sdc passed $$case.sdc"; exit 1; fi; \
+	  echo "$$case.sdc:"; cat $(HANDOFF_BAD_OUT)/$$case.out; \
+	  sed -n "s/^FAIL /$$case: /p" $(HANDOFF_BAD_OUT)/$$case.out >> $(HANDOFF_BAD_OUT)/failures.txt; \
+	done
+	@diff -u $(HANDOFF_BAD)/expected_failures.txt $(HANDOFF_BAD_OUT)/failures.txt \
+	  || { echo "check_handoff_sdc failed otherwise than expected"; exit 1; }
+	@echo "check_handoff_sdc failed as expected"
+
+check-handoff-sdc: test-check-handoff-sdc $(HANDOFF_CHECKS)
+	@$(handoff_verdicts)
+
+# the session that writes the SDC must stop where a query of the project's
+# SDC matches nothing, since the written file would silently lack that
+# constraint; shown on the cluster's routed layout
+test-handoff-write-sdc: $(HANDOFF_CLUSTER_DB) $(HANDOFF_CLUSTER_FINAL)/kvpu_cluster_slow.spef $(HANDOFF_KIT)
+	@mkdir -p $(HANDOFF_BAD_OUT)
+	@if . $(HANDOFF_KIT) && HANDOFF_LIBS="$$KIT_LIBS_slow $(HANDOFF_CLUSTER_MACRO_LIBS)" \
+	    LAYOUT_DB=$(HANDOFF_CLUSTER_DB) HANDOFF_SPEF=$(HANDOFF_CLUSTER_FINAL)/kvpu_cluster_slow.spef \
+	    HANDOFF_SDC=$(HANDOFF_BAD)/project_missing_port.sdc \
+	    HANDOFF_SDC_OUT=$(HANDOFF_BAD_OUT)/project_missing_port.sdc \
+	    $(HANDOFF_SESSION) flow/handoff/write_sdc.tcl > $(HANDOFF_BAD_OUT)/project_missing_port.log 2>&1; then \
+	  echo "write_sdc.tcl wrote an SDC whose project file names a missing port"; exit 1; fi
+	@grep 'match nothing: get_ports op_data_valid; get_ports op_data_valid$$' $(HANDOFF_BAD_OUT)/project_missing_port.log \
+	  || { tail -n 5 $(HANDOFF_BAD_OUT)/project_missing_port.log; \
+	       echo "write_sdc.tcl failed otherwise than expected"; exit 1; }
+	@echo "write_sdc.tcl failed as expected"
