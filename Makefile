@@ -13,11 +13,13 @@ include $(sort $(wildcard mk/*.mk))
 
 help:
 	@echo "make ci             what CI runs: lock, bench, cases, the flow through routing, gates, early sign-off, floorplan checks, equivalence"
-	@echo "make signoff        every level to GDS, the sign-off command at each, flat timing, scan and reset simulations"
+	@echo "make signoff        every level and revision B to GDS, the sign-off command at each, and the own checks"
 	@echo "make bench-signoff  sign-off's lock, design and bench checks at both levels"
 	@echo "make model          the Murphi protocol models (outside CI)"
 	@echo "make place-cluster  synthesis and placement of kvpu_cluster"
 	@echo "make place-top      synthesis and placement of kvpu_top"
+	@echo "make handoff-revb   revision B: the ECO on the routed kvpu_top and its hand-off copy"
+	@echo "make handoff        the hand-off views of the cluster and of both top revisions, in build/handoff"
 
 lock:
 	signoff lock
@@ -52,21 +54,46 @@ early-top:
 	signoff run signoff/kvpu_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED)/3_place.def \
 	  --out $(BUILD)/signoff/kvpu_top.early
 
-# small layout pictures for the documents, scaled from the placement and
-# routed-layout pictures (make pictures-cluster pictures-top
-# pictures-final-cluster pictures-final-top)
+# small layout pictures for the documents, scaled from the placement,
+# routed-layout and floorplan pictures (make pictures-cluster pictures-top
+# pictures-final-cluster pictures-final-top pictures-floorplan-top)
 DOC_PICTURE_WIDTH := 560
 .PHONY: doc-pictures
 doc-pictures:
 	mkdir -p doc/images
 	for level in $(LEVELS); do \
-	  for stage in placed:placement routed:routed; do \
+	  for stage in placed:placement routed:routed floorplan:floorplan; do \
 	    source=$(BUILD)/$$level/reports/asap7/$$level/base/pictures/$${stage#*:}.png; \
 	    [ -f $$source ] || continue; \
 	    klayout -b -rd source=$$source -rd target=doc/images/$${level}_$${stage%%:*}.png \
 	      -rd width=$(DOC_PICTURE_WIDTH) -r flow/scripts/scale_picture.py; \
 	  done; \
 	done
+
+# the routed top's floorplan: clusters, banks, the spine's cells and the pins,
+# with wires and the supply grid left out
+.PHONY: pictures-floorplan-top
+pictures-floorplan-top: $(kvpu_top_STAMPS)/handoff.done
+	LAYOUT_LEFS="$$($(kvpu_top_ORFS_FINAL) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$(kvpu_top_FINAL)/kvpu_top.def LAYOUT_PICTURE=$(kvpu_top_REPORTS)/pictures/floorplan.png \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init $(KVPU_ROOT)/flow/pictures/floorplan.tcl
+
+# the die windows that the sign-off DRC runs covered, by level, after the
+# script is seen to fail on a run whose window it cannot place
+DRC_WINDOWS_BAD := tests/cases/drc_windows_bad
+DRC_WINDOWS_OUT := $(BUILD)/drc_windows
+.PHONY: drc-windows test-drc-windows
+test-drc-windows:
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@if python3 scripts/drc_windows.py --jobs 1 $(DRC_WINDOWS_BAD)/run > $(DRC_WINDOWS_OUT)/bad.out 2>&1; then \
+	  cat $(DRC_WINDOWS_OUT)/bad.out; echo "drc_windows placed a window that straddles two"; exit 1; fi
+	@grep '^FAIL' $(DRC_WINDOWS_OUT)/bad.out > $(DRC_WINDOWS_OUT)/bad.fails || true
+	@diff -u $(DRC_WINDOWS_BAD)/expected_failures.txt $(DRC_WINDOWS_OUT)/bad.fails \
+	  || { echo "drc_windows failed otherwise than expected"; exit 1; }
+	@echo "drc_windows failed on $(DRC_WINDOWS_BAD) as expected"
+
+drc-windows: test-drc-windows
+	python3 scripts/drc_windows.py --jobs 4 | tee $(DRC_WINDOWS_OUT)/coverage.txt
 
 # SLVT share of the placed cells, after the check is seen to fail on a layout over the limit
 .PHONY: check-vt

@@ -10,7 +10,8 @@ the Interface specification.
 
 A run marked planned does not exist yet at this revision; it keeps the name
 given here when it is added. Every other run named below exists and passes,
-except the top's IR analysis of finding 15, which runs and misses its share.
+except the top's IR analysis of case 15, which runs and still misses its
+share.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,10 @@ except the top's IR analysis of finding 15, which runs and misses its share.
        runs at the ``clk`` rate. Every clock gate's enable is forced on
        while its domain's reset is asserted.
      - four-state simulation, no control output unknown after reset,
-       ``+test=reset_both`` with both resets released together
+       ``+test=reset_both`` with both resets released together; on the
+       routed netlists every control output is known in the 8 cycles after
+       the release (``make reset-x-cluster reset-x-top``,
+       runs/07-first-routing.rst)
    * - 5
      - The clusters block M1 to M6 and M7 runs north to south, so all east
        to west top wiring stays in a 106 um spine, 84 um of it over banks
@@ -74,7 +78,8 @@ except the top's IR analysis of finding 15, which runs and misses its share.
      - The spine height is set by its wiring, at about 146 um, with the
        banks in one row that leaves two free bands. The die grows to match.
      - spine global route with the crossbar and operation buses, overflow
-       reported, before the die is frozen
+       reported, before the die is frozen: 8 edges of overflow at a 146 um
+       spine (runs/03-top-spine-route.rst, run L)
    * - 6
      - A DMA posts AW for its destination and then AR for its source, and
        its W data is that read's R data. Serving the channels in arrival
@@ -128,8 +133,9 @@ except the top's IR analysis of finding 15, which runs and misses its share.
      - medium
      - ``lite_phase``'s output delay is on ``clk``, so its budget is 45% of
        the ``clk`` period.
-     - sign-off timing of ``lite_phase`` in func at both corners (the top's
-       slack check, runs/08-first-signoff.rst)
+     - sign-off timing of ``lite_phase`` in func at both corners: setup
+       slack +245.7 ps at SS and hold slack +83.0 ps at FF, in the top's
+       slack check (third top run of runs/08-first-signoff.rst)
    * - 12
      - Register files, accumulators, queue, operands and MAC partial
        products alone reach about 9,200 flops at 8 lanes, and the rest
@@ -137,9 +143,11 @@ except the top's IR analysis of finding 15, which runs and misses its share.
      - medium
      - Narrow queue entries and compressed MAC products. The outline and
        the tree are sized from the first synthesized count.
-     - first-synthesis flop count per unit, runs/01-first-synthesis.rst,
-       and the cluster's clock insertion in flat timing, 251.0 ps at SS
-       (runs/07-first-routing.rst)
+     - first-synthesis flop count per unit, runs/01-first-synthesis.rst;
+       the cluster's clock insertion in sign-off timing, a mean arrival of
+       225.0 ps at SS in the cluster's sign-off run and at most 252.0 ps
+       inside a cluster in flat timing on the sign-off netlists, against
+       380 ps (runs/08-first-signoff.rst)
    * - 13
      - With no interlock, ``ADD r3`` followed directly by an ALU operation
        that reads r3 reads the old r3 in R while the ADD is in E1, because
@@ -169,15 +177,16 @@ except the top's IR analysis of finding 15, which runs and misses its share.
        M6 supply pins in the top's analysis, for revision A and revision B.
      - ``+test=workload`` for the activity, then the top's IR analysis:
        revision A reads 2.12% on VDD with each cluster's 62.7 mW, over the
-       2.0% share and listed as pending (runs/08-first-signoff.rst);
-       revision B (planned)
+       2.0% share, and is still open and listed as pending
+       (runs/08-first-signoff.rst); revision B (planned)
 
 The review also renamed the AXI4-Lite reset ``rst_lite_n``, so that the
 budgets for the ``lite_*`` ports cover only the interface itself.
 
 The review recomputed the following and found them sound: the address maps
-and widths at each interface, 16 MACs per cycle at one operation per cycle,
-four bank accesses per cycle, load-to-use within 5 cycles, the stall and
+and widths at each interface, 16 MACs per cycle at one operation per cycle
+and four bank accesses per cycle at the plan's 8 lanes, load-to-use within
+5 cycles, the stall and
 accumulate loops against the period, the clock insertion split between the
 top and the cluster, the pin counts on every edge, the port budgets with
 registered ports, the setup slack that revision A must leave for revision B

@@ -2,9 +2,10 @@ Kalimba-VPU
 ===========
 
 Kalimba-VPU is a vector imaging DSP subsystem for a camera and printer SoC.
-Four hardened clusters each issue one decoded operation per cycle to eight
-lanes with their own register files, three-input ALUs, multiply-accumulate
-units and enable stacks, and each cluster has 8 KB of banked local memory.
+Four hardened clusters each issue one decoded operation per cycle to five
+lanes (``LANES`` = 5) with their own register files, three-input ALUs,
+multiply-accumulate units and enable stacks, and each cluster has 8 KB of
+banked local memory.
 The top level adds 32 KB of shared memory behind a five-master crossbar, an
 AXI4 system port and AXI4-Lite control registers. The design targets
 1.18 GHz in ASAP7 at SS, 0.63 V and 100 C, and is delivered in two floorplan
