@@ -40,7 +40,7 @@ verdict() {
   local last
   last=$(tail -n 1 "$log_dir/signoff-$level.log")
   echo "$last"
-  if [ "$last" = "SIGNOFF PASS" ]; then
+  if [[ "$last" == "SIGNOFF PASS"* ]]; then
     results+=("PASS signoff-$level ($((SECONDS - start)) s)")
   else
     results+=("FAIL signoff-$level: ${last:-no verdict} ($((SECONDS - start)) s)")

@@ -144,6 +144,30 @@ repair_design -verbose
 foreach object $held {
   $object setDoNotTouch false
 }
+
+# Sign-off wants a buffer at every port that switches. A port whose net
+# reaches logic directly once the old buffers are gone gets one beside its
+# pin.
+set port_buffers_added 0
+foreach port $axi_ports {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set direct 1
+    }
+  }
+  if { !$direct } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list 2.0 $y] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers_added
+}
+puts "eco: $port_buffers_added AXI4 ports given a buffer"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"
