@@ -78,6 +78,16 @@ pictures-floorplan-top: $(kvpu_top_STAMPS)/handoff.done
 	LAYOUT_DEF=$(kvpu_top_FINAL)/kvpu_top.def LAYOUT_PICTURE=$(kvpu_top_REPORTS)/pictures/floorplan.png \
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init $(KVPU_ROOT)/flow/pictures/floorplan.tcl
 
+# the same of revision B, scaled into doc/images, with the AXI4 pins on the
+# west edge
+.PHONY: pictures-floorplan-revb
+pictures-floorplan-revb: $(REVB_STAMPS)/handoff.done
+	LAYOUT_LEFS="$$($(kvpu_top_ORFS_FINAL) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$(REVB_FINAL)/kvpu_top.def LAYOUT_PICTURE=$(REVB_REPORTS)/pictures/floorplan.png \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init $(KVPU_ROOT)/flow/pictures/floorplan.tcl
+	klayout -b -rd source=$(REVB_REPORTS)/pictures/floorplan.png -rd target=doc/images/kvpu_top_revb_floorplan.png \
+	  -rd width=$(DOC_PICTURE_WIDTH) -r flow/scripts/scale_picture.py
+
 # the die windows that the sign-off DRC runs covered, by level, after the
 # script is seen to fail on a run whose window it cannot place
 DRC_WINDOWS_BAD := tests/cases/drc_windows_bad
