@@ -8,10 +8,7 @@ failing case. Cases 1 to 12 are the review's findings. Cases 13 to 15 come
 from a second reading of the plan. Every fix is now in the Design plan or in
 the Interface specification.
 
-A run marked planned does not exist yet at this revision; it keeps the name
-given here when it is added. Every other run named below exists and passes,
-except the top's IR analysis of case 15, which runs and still misses its
-share.
+Every run named below exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -175,10 +172,11 @@ share.
      - medium
      - Each cluster's power from the sustained workload is applied at its
        M6 supply pins in the top's analysis, for revision A and revision B.
-     - ``+test=workload`` for the activity, then the top's IR analysis:
-       revision A reads 2.12% on VDD with each cluster's 62.7 mW, over the
-       2.0% share, and is still open and listed as pending
-       (runs/08-first-signoff.rst); revision B (planned)
+     - ``+test=workload`` for the activity, then the top's IR analysis
+       with each cluster's 62.7 mW: revision A 1.54% on VDD and 1.47% on
+       VSS after the grid of runs/10-top-drop-and-buffers.rst (2.12% on the
+       grid before it), revision B 1.54% and 1.47%, both in the sign-off
+       runs of runs/12-release.rst
 
 The review also renamed the AXI4-Lite reset ``rst_lite_n``, so that the
 budgets for the ``lite_*`` ports cover only the interface itself.

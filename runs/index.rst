@@ -202,3 +202,48 @@ runs/08-first-signoff.rst.
      -
      - 0
      - as 07, run 5
+   * - 10-top-drop-and-buffers, grid 4
+     - top
+     - drop check alone on the routed trial
+     - +28.4 (flow)
+     - 0
+     - +9.6 at FF (flow)
+     -
+     - 0 (router)
+     - drop 1.54% VDD, 1.47% VSS
+   * - 10-top-drop-and-buffers, no noise cures
+     - top
+     - routed trial, flow's gate
+     - +61.4 (gate)
+     - 0
+     - +7.0 at FF (gate)
+     -
+     - 0 (router)
+     - 57,300 cells (was 69,535)
+   * - 11-revision-b
+     - top, revision B
+     - ECO on the routed top, sign-off
+     - +67.5 (clusters by their views); AXI4 in +80.7 at 52%
+     - 0
+     - +8.5 at FF
+     -
+     - 0 (sign-off DRC, 289 windows)
+     - 57,328 cells; 421 added, 393 removed
+   * - 12-release, cluster
+     - cluster
+     - make signoff, whole sign-off
+     - +21.9
+     - 0
+     - +9.4 at FF
+     -
+     - 0 (sign-off DRC, 46 windows)
+     - 20,261 um2 die, 72,385 cells, drop 0.64%
+   * - 12-release, top
+     - top, revision A
+     - make signoff, whole sign-off
+     - +67.5 (clusters by their views)
+     - 0
+     - +8.5 at FF
+     -
+     - 0 (sign-off DRC, 289 windows)
+     - 137,365 um2 die, 57,300 cells, drop 1.54%

@@ -17,16 +17,33 @@ kvpu_cluster,wire_length_um,466490
 kvpu_top,bench_bank_accesses_per_cycle,2.41
 kvpu_top,bench_cycles,4117
 kvpu_top,bench_macs_per_lane_cycle,1.97
-kvpu_top,cell_area_um2,10849.8
+kvpu_top,cell_area_um2,9868.25
 kvpu_top,core_area_um2,54047.1
 kvpu_top,die_area_um2,137365
 kvpu_top,excepted_endpoints,16
 kvpu_top,exceptions,8
-kvpu_top,hold_slack_ns,0.008921
+kvpu_top,hold_slack_ns,0.008535
 kvpu_top,max_delays_ns,10.847
 kvpu_top,period_ns,0.847
-kvpu_top,power_mw,352.193
-kvpu_top,setup_slack_ns,0.053606
+kvpu_top,power_mw,351.756
+kvpu_top,setup_slack_ns,0.067512
 kvpu_top,synth_cells,43933
 kvpu_top,timed_endpoints,64510
-kvpu_top,wire_length_um,941542
+kvpu_top,wire_length_um,923690
+kvpu_top-revb,bench_bank_accesses_per_cycle,2.41
+kvpu_top-revb,bench_cycles,4117
+kvpu_top-revb,bench_macs_per_lane_cycle,1.97
+kvpu_top-revb,cell_area_um2,9863.71
+kvpu_top-revb,core_area_um2,54047.1
+kvpu_top-revb,die_area_um2,137365
+kvpu_top-revb,eco_cells_added_or_moved,421
+kvpu_top-revb,excepted_endpoints,16
+kvpu_top-revb,exceptions,8
+kvpu_top-revb,hold_slack_ns,0.008484
+kvpu_top-revb,max_delays_ns,10.847
+kvpu_top-revb,period_ns,0.847
+kvpu_top-revb,power_mw,351.758
+kvpu_top-revb,setup_slack_ns,0.067512
+kvpu_top-revb,synth_cells,43933
+kvpu_top-revb,timed_endpoints,64510
+kvpu_top-revb,wire_length_um,911168
