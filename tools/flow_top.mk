@@ -17,10 +17,7 @@ TOP_CLUSTER_FAST_LIB ?= $(call cluster_view,kvpu_cluster_fast.lib,kvpu_cluster_f
 # the AXI4 pins in the DMA fabric's order, from the integration notes
 TOP_AXI_PIN_ORDER = $(TOP_SCRATCH)/axi_pin_order.txt
 
-# noise cures off from global routing on (tools/hooks/pre_global_route.tcl)
-TOP_PRE_GLOBAL_ROUTE = $(KVPU_ROOT)/tools/hooks/pre_global_route.tcl
-
-kvpu_top_EXTRA = AXI_PIN_ORDER=$(TOP_AXI_PIN_ORDER) PRE_GLOBAL_ROUTE_TCL=$(TOP_PRE_GLOBAL_ROUTE) CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_SLOW_LIB=$(TOP_CLUSTER_SLOW_LIB) \
+kvpu_top_EXTRA = AXI_PIN_ORDER=$(TOP_AXI_PIN_ORDER) CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_SLOW_LIB=$(TOP_CLUSTER_SLOW_LIB) \
   CLUSTER_TYPICAL_LIB=$(TOP_CLUSTER_TYPICAL_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) $(if $(SPINE_HEIGHT),SPINE_HEIGHT=$(SPINE_HEIGHT))
 
 $(eval $(call pnr_level,kvpu_top,top))
@@ -29,7 +26,7 @@ kvpu_top_VIEW_CORNERS =
 $(eval $(call pnr_route_level,kvpu_top,top))
 
 # the outline script and the cluster's views shape the floorplan too
-kvpu_top_LAYOUT_FILES += $(KVPU_ROOT)/flow/kvpu_top/outline.py $(TOP_AXI_PIN_ORDER) $(TOP_PRE_GLOBAL_ROUTE) $(TOP_CLUSTER_LEF) \
+kvpu_top_LAYOUT_FILES += $(KVPU_ROOT)/flow/kvpu_top/outline.py $(TOP_AXI_PIN_ORDER) $(TOP_CLUSTER_LEF) \
   $(TOP_CLUSTER_SLOW_LIB) $(TOP_CLUSTER_FAST_LIB)
 $(kvpu_top_STAMPS)/floorplan.hash: $(TOP_AXI_PIN_ORDER) $(TOP_CLUSTER_LEF) $(TOP_CLUSTER_SLOW_LIB) $(TOP_CLUSTER_FAST_LIB)
 
