@@ -9,6 +9,7 @@ CLUSTER = "kvpu_cluster"
 TOP = "kvpu_top"
 SPEC_CELLS = 330000
 SPEC_MACROS = 40
+SPARE_PREFIX = "spare_"
 
 ORIGIN_STAGES = [
     ("floorplan", "2_floorplan.def"),
@@ -125,7 +126,8 @@ def read_cells(path, level):
 
 
 def tally(cells):
-    counts = collections.Counter(kind(master) for master in cells.values())
+    counts = collections.Counter("spare" if name.startswith(SPARE_PREFIX) else kind(master)
+                                 for name, master in cells.items())
     counts["copies"] = sum(1 for master in cells.values() if master == CLUSTER)
     return counts
 
@@ -147,13 +149,14 @@ def size_rows(build):
                 stage_counts["synthesis"]["cell"],
                 stage_counts["placement"]["cell"],
                 stage_counts["final"]["cell"],
+                stage_counts["final"]["spare"],
                 " / ".join(f"{n:,}" for n in sorted(taps)),
                 stage_counts["final"]["fill"],
                 stage_counts["final"]["macro"]]
 
     total = {stage: collections.Counter() for stage in counts[TOP]}
     for stage in total:
-        for key in ("cell", "tap", "fill", "macro"):
+        for key in ("cell", "spare", "tap", "fill", "macro"):
             total[stage][key] = copies * counts[CLUSTER][stage][key] + counts[TOP][stage][key]
     rows = [row(f"``{CLUSTER}``", counts[CLUSTER]),
             row(f"``{TOP}``, own cells", counts[TOP]),
@@ -165,12 +168,12 @@ def cell_text(value):
     return f"{value:,}" if isinstance(value, int) else value
 
 
-HEADER = ["Level", "Synthesized", "Placed", "Final", "Tap cells", "Fill cells", "SRAM macros"]
+HEADER = ["Level", "Synthesized", "Placed", "Final", "Spare cells", "Tap cells", "Fill cells", "SRAM macros"]
 
 
 def print_sizes(build, rst):
     rows, final, files = size_rows(build)
-    rows.append(["Specification", "", "", f"about {SPEC_CELLS:,}", "", "", SPEC_MACROS])
+    rows.append(["Specification", "", "", f"about {SPEC_CELLS:,}", "", "", "", SPEC_MACROS])
     table = [HEADER] + [[cell_text(value) for value in row] for row in rows]
     if not rst:
         table = [[value.replace("``", "") for value in row] for row in table]
@@ -185,8 +188,8 @@ def print_sizes(build, rst):
             print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
         print()
         share = 100.0 * (final["cell"] - SPEC_CELLS) / SPEC_CELLS
-        print(f"final: {final['cell']:,} standard cells, {share:+.1f}% against about {SPEC_CELLS:,}; "
-              f"{final['macro']} SRAM macros against {SPEC_MACROS}")
+        print(f"final: {final['cell']:,} standard cells, {share:+.1f}% against about {SPEC_CELLS:,}, "
+              f"and {final['spare']:,} spare cells apart; {final['macro']} SRAM macros against {SPEC_MACROS}")
         for level, paths in files.items():
             for stage, path in paths.items():
                 print(f"{level} {stage}: {path}")
@@ -208,10 +211,13 @@ ORIGIN_GROUPS = {
     "max_length": "slew, load and length buffers",
     "wire": "slew, load and length buffers",
     "hold": "hold buffers",
+    "spare": "spare cells",
 }
 
 
 def name_class(name, master):
+    if name.startswith(SPARE_PREFIX):
+        return "spare"
     if master.startswith(("TIEHI", "TIELO")):
         return "tie cells"
     leaf = name.rsplit("/", 1)[-1]

@@ -40,6 +40,13 @@ export POST_PDN_TCL = $(KVPU_FLOW)/kvpu_cluster/post_pdn.tcl
 export SCAN_CHAINS = 8
 export SCAN_KEEP_PATTERN = *reset_sync*
 
+# spare cells, a group in the rows of each tile of a 4 x 2 grid and one beside
+# the issue stage
+export SPARE_GRID = 4 2
+export SPARE_NEAR = issue=u_issue/*
+export SPARE_FLOPS = 2
+export SPARE_MIN_GAP = 20
+
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KVPU_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(KVPU_FLOW)/scripts/release_regions.tcl

@@ -53,6 +53,16 @@ export PRE_IO_PLACEMENT_TCL = $(KVPU_FLOW)/kvpu_top/pins.tcl
 export SCAN_CHAINS = 8
 export SCAN_KEEP_PATTERN = u_reset_*
 
+# spare cells, a group in the rows of each tile of a 6 x 5 grid and one beside
+# the dispatcher, the control registers and the crossbar; the control
+# registers' group also holds flops on clk_lite
+export SPARE_GRID = 6 5
+export SPARE_NEAR = dispatch=u_dispatch/* lite=u_lite_regs/* xbar=u_xbar/*
+export SPARE_FLOPS = 2
+export SPARE_LITE_GROUP = lite
+export SPARE_LITE_FLOPS = 6
+export SPARE_MIN_GAP = 30
+
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KVPU_FLOW)/kvpu_top/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1

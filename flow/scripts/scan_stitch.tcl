@@ -20,6 +20,10 @@ if { !$placed } {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+if { [info exists ::env(SPARE_GRID)] } {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] findMTerm SE] ne "NULL" } {

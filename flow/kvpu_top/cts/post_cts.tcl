@@ -11,6 +11,13 @@ source [file join [file dirname [info script]] lite_tap.tcl]
 estimate_parasitics -placement
 clock_report [file join $::env(REPORTS_DIR) 4_cts_clock_pre_repair.rpt]
 
+# spare flops are sinks of the tree by now and can be kept from repair
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
