@@ -57,6 +57,17 @@ master's own share must stay within the AXI4-Lite budget of the Design plan.
 ``lite_phase`` keeps toggling during a reset of either domain alone,
 and stops only while both resets are asserted.
 
+The reset pins ``rst_n`` and ``rst_lite_n`` lie at the east edge on M6,
+after the operation-link pins at the spine's north end, so that their
+first buffers stand beside the pins in the spine's rows. The router's noise
+cures are on at both levels: the reset nets, the nets into the clusters and
+the SRAM macros, and the wires over the clusters are buffered or driven
+harder where its coupling estimate finds them at risk from switching
+neighbours. The sign-off command analyzes neither crosstalk nor glitches,
+so these cures are the layout's only guard against coupled noise, and the
+SoC's own noise analysis must cover the subsystem's ports
+(runs/13-release-1.0.1.rst, Noise cures).
+
 AXI4 system port pins
 ---------------------
 

@@ -139,14 +139,17 @@ set axi_span [expr {max($row_x0 - 2.0, [llength $axi] * $m7_pitch / (0.56 * 0.75
 spread_pins $axi top M7 1.0 [expr {min($cluster_w, 1.0 + $axi_span)}]
 
 # operation link on the east edge within the spine, since the clusters block
-# M1 to M6 above and below it
-set op [port_names {op_*}]
+# M1 to M6 above and below it. The resets follow it there: from the south
+# edge their wires crossed a cluster on M7, where no buffer can stand, and
+# the router's coupling estimate found them at risk of a glitch (RSZ-9971).
+# At the spine's edge their first buffers stand beside the pins.
+set op [concat [port_names {op_*}] [port_names {rst_n rst_lite_n}]]
 spread_pins $op right M6 [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]
 
-# clock, resets, AXI4-Lite and scan on the south edge, centred on the channel
+# clock, AXI4-Lite and scan on the south edge, centred on the channel
 # between u_cluster2 and u_cluster3, which leads straight to the control
 # registers and the clock divider in the middle of the spine
-set south [port_names {lite_* clk rst_n rst_lite_n scan_* test_mode}]
+set south [port_names {lite_* clk scan_* test_mode}]
 set south_w [expr {[llength $south] * 5 * $m7_pitch}]
 set middle [expr {$die_w / 2}]
 spread_pins $south bottom M7 [expr {$middle - $south_w / 2}] [expr {$middle + $south_w / 2}]
