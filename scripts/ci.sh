@@ -31,51 +31,60 @@ step() {
   report "$name" $? $((SECONDS - start))
 }
 
-# sign-off's bench and mutant checks run beside the flow, on 4 cores each
+# Steps that only read a finished level run in the background, beside the
+# next level's flow. Layout runs take 8 threads, sign-off runs 2 or 4, and
+# the rest one, which keeps the machine's 15 cores busy but not crowded.
 background() {
   local name=$1
   shift
+  background_names+=("$name")
   ( start=$SECONDS; "$@" > "$log_dir/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$log_dir/$name.status" ) &
 }
 
+collect() {
+  wait
+  for name in "${background_names[@]}"; do
+    echo "=== $name"
+    if [ -f "$log_dir/$name.status" ]; then
+      read -r status seconds < "$log_dir/$name.status"
+    else
+      status=1
+      seconds=0
+      echo "$name left no status" >> "$log_dir/$name.log"
+    fi
+    report "$name" "$status" "$seconds"
+  done
+  background_names=()
+}
+
+background_names=()
+rm -f "$log_dir"/*.status
+start_all=$SECONDS
+
 step lock make lock
 step cases make cases-check
-
-rm -f "$log_dir"/*.status
-background bench-cluster signoff run signoff/kvpu_cluster.toml -j 4 --only lock,design,bench,coverage,mutants \
+background test-checks make test-flow-gate test-revb-checks test-spares scan-shift-bad reset-x-bad
+background bench-cluster signoff run signoff/kvpu_cluster.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_cluster.bench
-background bench-top signoff run signoff/kvpu_top.toml -j 4 --only lock,design,bench,coverage,mutants \
+background bench-top signoff run signoff/kvpu_top.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_top.bench
 
 # each level through detailed routing to its GDS and hand-off views; the top
 # is made in a call of its own, so that it reads the routed cluster's views
 step flow-cluster make handoff-cluster
-step gate-cluster make test-flow-gate flow-gate-cluster
+background gate-cluster make flow-gate-cluster check-final-cluster check-spares-cluster
+background early-cluster make early-cluster SIGNOFF_CORES=2
+background equiv-cluster make equiv-cluster EQUIV_STAGE=final
 step flow-top make handoff-top
-step gate-top make flow-gate-top
+background gate-top make flow-gate-top check-floorplan check-final-top check-spares-top check-vt
+background early-top make early-top SIGNOFF_CORES=2
+background equiv-top make equiv-top EQUIV_STAGE=final
+background gatesim make scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
 step flow-revb make handoff-revb
-step checks-revb make test-revb-checks check-final-revb cluster-instances axi-pins
-step early-cluster make early-cluster SIGNOFF_CORES=4
-step early-top make early-top SIGNOFF_CORES=4
-step floorplan-check make check-floorplan check-final-cluster check-final-top
-step vt-share make check-vt
-step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
-step equiv-cluster make equiv-cluster EQUIV_STAGE=final
-step equiv-top make equiv-top EQUIV_STAGE=final
-step equiv-revb make equiv-revb
-
-wait
-for name in bench-cluster bench-top; do
-  echo "=== $name"
-  if [ -f "$log_dir/$name.status" ]; then
-    read -r status seconds < "$log_dir/$name.status"
-  else
-    status=1
-    seconds=0
-    echo "$name left no status" >> "$log_dir/$name.log"
-  fi
-  report "$name" "$status" "$seconds"
-done
+background checks-revb make check-final-revb cluster-instances axi-pins check-spares-revb
+background equiv-revb make equiv-revb
+collect
+echo "whole run: $((SECONDS - start_all)) s"
 
 echo
 if [ "$failed" -ne 0 ]; then

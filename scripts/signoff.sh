@@ -15,6 +15,16 @@ mkdir -p "$log_dir"
 results=()
 failed=0
 
+# memory and load every 15 s, so that a check that starves can be told
+# from one that fails on its own
+(
+  while sleep 15; do
+    echo "$(date +%T) $(free -m | awk '/^Mem:/ { print $3, $7 }') $(cut -d ' ' -f 1 /proc/loadavg)"
+  done
+) > "$log_dir/resources.log" &
+monitor=$!
+trap 'kill $monitor 2> /dev/null' EXIT
+
 step() {
   local name=$1
   shift
@@ -51,10 +61,12 @@ verdict() {
 # the cluster first: the top reads its hand-off views
 step flow-cluster make handoff-cluster
 step floorplan-cluster make check-final-cluster
+step spares-cluster make check-spares-cluster
 step gate-cluster make flow-gate-cluster
 verdict kvpu_cluster
 step flow-top make handoff-top
 step floorplan-top make check-final-top
+step spares-top make check-spares-top
 step gate-top make flow-gate-top
 step bump-sources make bump-sources-check
 verdict kvpu_top
@@ -62,7 +74,7 @@ verdict kvpu_top
 # revision B: the ECO on revision A's routed top, its own checks against
 # revision A, its proof against the RTL, then its sign-off
 step flow-revb make handoff-revb
-step checks-revb make check-final-revb cluster-instances axi-pins
+step checks-revb make check-final-revb cluster-instances axi-pins check-spares-revb
 step equiv-revb make equiv-revb
 verdict kvpu_top_revb
 
@@ -82,6 +94,8 @@ step drop-sum make drop-sum
 
 echo
 printf '%s\n' "${results[@]}"
+awk 'BEGIN { peak = 0 } $2 > peak { peak = $2; at = $1 } END { printf "memory: peak %d MB in use at %s (resources.log)\n", peak, at }' \
+  "$log_dir/resources.log"
 if [ "$failed" -ne 0 ]; then
   echo "not signed off"
   exit 1
