@@ -7,9 +7,14 @@ set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
-# shifting: test_mode holds every clock gate open and scan_en selects the scan input of every flop
-set_case_analysis 1 [get_ports test_mode]
+# shifting: scan_en selects the scan input of every flop
 set_case_analysis 1 [get_ports scan_en]
+
+# test_mode is 1 for the whole test and holds every clock gate open, but it gets no case analysis.
+# Held at 1, it makes the condition of the ICGx2 conditional fall arc true, and an OpenSTA-based timer
+# then disables the gate's unconditional arc, the only one that passes a rising edge, so every gated
+# register is left unclocked. Left free, the gate passes clk with its own delay, as it does when open,
+# and test_mode is timed like the other inputs.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -24,9 +29,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# every port but the mode pins, half the period on each side
+# every port but scan_en, half the period on each side
 set outside [at_mean_arrival clk]
-set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode}]]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
 set_input_delay {*}$outside -max [expr {0.5 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]

@@ -363,19 +363,27 @@ of the period and the operation link inputs at 50%, where revision A has
 
 Each SDC file is read in a fresh OpenROAD session on the netlist of its
 folder, with the cluster and SRAM views as macros. It must give no error or
-warning, match every port, pin, cell and clock that it names, and give each
-reference pin a rising edge of its clock. ``make check-handoff-sdc`` repeats
-this check after showing that it fails on an SDC that sources another file,
-on one that names a missing port and on one whose reference pin gets no
-clock edge.
+warning, match every port, pin, cell and clock that it names, give each
+reference pin a rising edge of its clock and give every register of the
+netlist its active clock edge. ``make check-handoff-sdc`` repeats this check
+after showing that it fails on an SDC that sources another file, on one that
+names a missing port, on one whose reference pin gets no clock edge and on
+one that leaves a register behind a clock gate without a clock.
 
-The cluster's shift SDC passes this check with one recorded exception. Its
-reference pin is a register behind a clock gate, and ASAP7's clock gate
-passes no rising edge in OpenSTA while case analysis holds its test enable
-at 1. An OpenSTA-based timer therefore leaves that pin, and every register
-behind a clock gate, without a clock in the shift mode, so the cluster's
-port paths are not timed there. Sign-off times these registers, and so does
-a timer that propagates the clock through the gate.
+In the shift mode ``test_mode`` is 1, but the shift SDC of neither level
+holds it by case analysis. The ASAP7 clock gate (``ICGx2``) has an
+unconditional arc from ``CLK`` to ``GCLK``, which is the only arc that
+passes a rising edge, and two conditional arcs that pass only the falling
+edge. With ``SE`` held at 1 the condition ``ENA + !ENA * SE`` of one of them
+is true, and OpenSTA then disables the unconditional arc as the default of
+the conditional ones. Every register behind a clock gate is then left
+without a clock, which was 7,506 of the cluster's 9,614 registers and the
+top's 127 Lite registers behind the divider's gate. Left free, the gate
+passes ``clk`` with its own delay, as it does when it is held open, and
+``test_mode`` takes the shift-mode input delay of the other ports: 50% of
+the 10 ns shift period at the cluster and 40% at the top. Each hand-off
+shift SDC repeats this in a note at its head. The functional SDC holds
+``test_mode`` at 0, which leaves the unconditional arc enabled.
 
 The ECO scripts that make revision B from revision A are part of the
 hand-off and stand in the repository, not in ``build/handoff``:

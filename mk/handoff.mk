@@ -19,12 +19,6 @@ HANDOFF_CLUSTER_SDC_shift ?= constraints/kvpu_cluster_shift.sdc
 HANDOFF_CLUSTER_MACRO_LEFS = $(HANDOFF_PLATFORM)/lef/fakeram7_256x32.lef
 HANDOFF_CLUSTER_MACRO_LIBS = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 
-# In the shift mode the cluster's reference pin is a register behind a clock
-# gate. ASAP7's clock gate passes no rising edge in OpenSTA while case
-# analysis holds its test enable at 1, so the check's timer leaves that pin,
-# and every gated register, without a clock; sign-off times them.
-HANDOFF_CLUSTER_WAIVE_shift = clock gate held open by test_mode passes no rising edge in OpenSTA
-
 # top revisions
 # The view SDC is the one that the layout was built with. It shapes only the
 # Liberty models, and the hand-off SDC are those of sign-off.
@@ -74,23 +68,25 @@ endef
 
 # each exception keeps its reason from the project SDC
 # $(1) hand-off SDC, $(2) written SDC, $(3) project SDC, $(4) level, $(5) mode
+HANDOFF_NOTE_shift = test_mode is 1 in this mode and is left free, because held at 1 it stops the rising edge \
+  at every ICGx2 clock gate in an OpenSTA-based timer
+
 define handoff_sdc
 $(1): $(2) scripts/sdc_reasons.py scripts/sdc_text.py
 	python3 scripts/sdc_reasons.py --project $(3) --written $(2) --out $$@ \
 	  --note "$(strip $(4)), $(strip $(5)) mode: $(strip $(3)) resolved on the routed layout at the slow corner, with" \
-	  --note "port delays from the register clock pin nearest the tree's mean arrival (-reference_pin)"
+	  --note "port delays from the register clock pin nearest the tree's mean arrival (-reference_pin)" \
+	  $(if $(HANDOFF_NOTE_$(strip $(5))),--note "$(strip $(HANDOFF_NOTE_$(strip $(5))))")
 endef
 
 # the SDC read alone in a fresh timer session on the hand-off netlist
-# $(1) report, $(2) hand-off SDC, $(3) netlist, $(4) design, $(5) macro LEF, $(6) macro Liberty,
-# $(7) reason under which a reference pin that its clock does not reach passes
+# $(1) report, $(2) hand-off SDC, $(3) netlist, $(4) design, $(5) macro LEF, $(6) macro Liberty
 define handoff_check_sdc
 $(1): $(2) $(3) $(5) $(6) $$(HANDOFF_KIT) scripts/check_handoff_sdc.py scripts/check_handoff_sdc.tcl \
     scripts/sdc_text.py flow/handoff/queries.tcl
 	@mkdir -p $$(@D)
 	. $$(HANDOFF_KIT) && python3 scripts/check_handoff_sdc.py --sdc $(2) --netlist $(3) --top $(4) \
 	  --lef $$$$KIT_LEFS $(5) --lib $$$$KIT_LIBS_slow $(6) --timer $$(HANDOFF_TIMER) --log $$@.log \
-	  $(if $(strip $(7)),--waive-unclocked "$(strip $(7))") \
 	  > $$@.new || { cat $$@.new; echo "$(strip $(2)) does not stand alone (see $$@.log)"; exit 1; }
 	mv $$@.new $$@
 endef
@@ -112,7 +108,7 @@ $(foreach mode,$(HANDOFF_MODES),\
     $(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).written.sdc,$(HANDOFF_CLUSTER_SDC_$(mode)),kvpu_cluster,$(mode)))\
   $(eval $(call handoff_check_sdc,$(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).check,\
     $(HANDOFF_CLUSTER)/kvpu_cluster_$(mode).sdc,$(HANDOFF_CLUSTER)/kvpu_cluster.v,kvpu_cluster,\
-    $(HANDOFF_CLUSTER_MACRO_LEFS),$(HANDOFF_CLUSTER_MACRO_LIBS),$(HANDOFF_CLUSTER_WAIVE_$(mode)))))
+    $(HANDOFF_CLUSTER_MACRO_LEFS),$(HANDOFF_CLUSTER_MACRO_LIBS))))
 
 $(HANDOFF_CLUSTER)/MANIFEST.txt: $(HANDOFF_CLUSTER_FILES) $(filter $(HANDOFF_WORK)/kvpu_cluster/%,$(HANDOFF_CHECKS))
 	cd $(@D) && sha256sum $(notdir $(HANDOFF_CLUSTER_FILES)) > $(@F).new && mv $(@F).new $(@F)
@@ -158,7 +154,7 @@ $$(foreach mode,$$(HANDOFF_MODES),\
     $$(HANDOFF_TOP_TITLE_$(1)),$$(mode)))\
   $$(eval $$(call handoff_check_sdc,$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check,\
     $$(HANDOFF_TOP_$(1))/kvpu_top_$$(mode).sdc,$$(HANDOFF_TOP_$(1))/kvpu_top.v,kvpu_top,\
-    $$(HANDOFF_TOP_MACRO_LEFS),$$(call handoff_top_macro_libs,slow),$$(HANDOFF_TOP_WAIVE_$$(mode)_$(1)))))
+    $$(HANDOFF_TOP_MACRO_LEFS),$$(call handoff_top_macro_libs,slow))))
 
 $$(HANDOFF_TOP_$(1))/MANIFEST.txt: $$(HANDOFF_TOP_FILES_$(1)) \
     $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check)
@@ -192,8 +188,9 @@ handoff: test-check-handoff-sdc test-handoff-write-sdc $(HANDOFF_CLUSTER)/MANIFE
 	@$(handoff_verdicts)
 
 # the check must pass a plain SDC and fail one that sources the sign-off
-# installation's sdc.tcl, one that names a port that the netlist lacks and
-# one whose reference pin sits behind a clock gate held open by case analysis
+# installation's sdc.tcl, one that names a port that the netlist lacks, one
+# whose reference pin sits behind a clock gate held open by case analysis and
+# one that leaves only a gated register without a clock
 HANDOFF_BAD = tests/cases/handoff_sdc_bad
 HANDOFF_BAD_OUT = $(HANDOFF_WORK)/handoff_sdc_bad
 handoff_check_case = python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF_BAD)/$(1).sdc \
@@ -208,7 +205,7 @@ test-check-handoff-sdc:
 	@$(call handoff_check_case,good) || { cat $(HANDOFF_BAD_OUT)/good.out; \
 	  echo "check_handoff_sdc failed a plain SDC"; exit 1; }
 	@rm -f $(HANDOFF_BAD_OUT)/failures.txt
-	@for case in sources_file missing_port unclocked_reference; do \
+	@for case in sources_file missing_port unclocked_reference unclocked_register; do \
 	  if $(call handoff_check_case,$$case); then cat $(HANDOFF_BAD_OUT)/$$case.out; \
 	    echo "check_handoff_sdc passed $$case.sdc"; exit 1; fi; \
 	  echo "$$case.sdc:"; cat $(HANDOFF_BAD_OUT)/$$case.out; \

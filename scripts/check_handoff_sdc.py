@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check that a hand-off SDC stands alone: plain SDC commands only, read without an error or a warning
-in a fresh timer session on the hand-off netlist, and every object that it names found there."""
+in a fresh timer session on the hand-off netlist, every object that it names found there, and every
+register and reference pin clocked."""
 import argparse
 import os
 import re
@@ -76,6 +77,7 @@ def timer_session(args, log, pairs):
     # netlist on, every warning fails
     failures = []
     facts = {}
+    unclocked = []
     phase = "libraries"
     outside = 0
     for line in run.stdout.splitlines():
@@ -95,16 +97,21 @@ def timer_session(args, log, pairs):
             failures.append("matches nothing: %s" % line[len("unmatched: "):])
         elif line.startswith("unclocked: "):
             clock, pin = line[len("unclocked: "):].split(" ", 1)
-            text = "reference pin %s gets no rising edge of %s" % (pin, clock)
-            if args.waive_unclocked:
-                print("WAIVED %s: %s" % (text, args.waive_unclocked))
-                facts["waived"] = facts.get("waived", 0) + 1
-            else:
-                failures.append(text)
+            failures.append("reference pin %s gets no rising edge of %s" % (pin, clock))
+        elif line.startswith("unclocked_register: "):
+            unclocked.append(line[len("unclocked_register: "):])
     if run.returncode != 0:
         failures.append("the timer session ended with status %d" % run.returncode)
     if phase != "done" or "unmatched" not in facts:
         failures.append("the timer session stopped before the SDC was read to its end")
+    elif "registers" not in facts:
+        failures.append("the timer session stopped before the registers were counted")
+    if unclocked:
+        unclocked.sort()
+        shown = ", ".join(unclocked[:5]) + (", ..." if len(unclocked) > 5 else "")
+        failures.append("%d of %d registers get no active clock edge: %s"
+                        % (len(unclocked), facts.get("registers", 0), shown))
+    facts["unclocked_registers"] = len(unclocked)
     facts["outside"] = outside
     return failures, facts
 
@@ -119,8 +126,6 @@ def main():
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--waive-unclocked", metavar="REASON",
-                        help="report a reference pin that its clock does not reach, with this reason, and pass")
     args = parser.parse_args()
 
     for path in [args.sdc, args.netlist] + args.lef + args.lib:
@@ -135,15 +140,14 @@ def main():
     print("reference_pins %d" % len(pairs))
     session_failures, facts = timer_session(args, args.log, pairs)
     failures += session_failures
-    for key in ("clocks", "unmatched", "outside"):
+    for key in ("clocks", "registers", "unclocked_registers", "unmatched", "outside"):
         if key in facts:
             print("%s %d" % ("library_warnings" if key == "outside" else key, facts[key]))
     if facts.get("clocks") == 0:
         failures.append("no clock was made")
     for failure in failures:
         print("FAIL " + failure)
-    waived = ", %d waived" % facts["waived"] if facts.get("waived") else ""
-    print("HANDOFF SDC " + ("FAIL" if failures else "PASS") + waived)
+    print("HANDOFF SDC " + ("FAIL" if failures else "PASS"))
     sys.exit(1 if failures else 0)
 
 

@@ -29,5 +29,30 @@ foreach {clock pin} [read $stream] {
   }
 }
 close $stream
+
+# every register must see its active edge of some clock, or the SDC leaves
+# its paths untimed
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  set edges {}
+  foreach edge [get_timing_edges -from $pin] {
+    foreach arc [$edge timing_arcs] {
+      if {[$arc role] in {"Reg Clk to Q" "Latch En to Q"}} {
+        lappend edges [$arc from_edge_name]
+      }
+    }
+  }
+  set clocked 0
+  foreach side [lsort -unique $edges] {
+    if {[get_property $pin arrival_max_$side] ni {-INF INF}} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    puts "unclocked_register: [get_full_name $pin]"
+  }
+}
+puts "check: registers $registers"
 puts "check: clocks [llength [all_clocks]]"
 puts "check: unmatched [llength $::unmatched]"
