@@ -1,0 +1,99 @@
+# the ERROR bit 5 change: a patch on a copy of the released sources, which
+# stay as they are
+
+ECO_PATCH := eco/error_drop.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) doc/interface.rst
+
+.PHONY: eco-src eco-cases eco-bench eco-bench-release eco-bench-bad
+
+eco-src: $(ECO_SRC)/applied
+
+# any offset, fuzz or rejected hunk fails, since the patch must fit the
+# released files as they are
+$(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_RELEASED)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/doc
+	cp -rp rtl tb model $(ECO_SRC)/
+	cp -p doc/interface.rst $(ECO_SRC)/doc/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) \
+	  -i $(abspath $(ECO_PATCH)) > $(ECO_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch.log; echo "eco: $(ECO_PATCH) does not apply"; exit 1; }
+	@if grep -Eiq 'offset|fuzz|reject|fail' $(ECO_DIR)/patch.log; then \
+	  cat $(ECO_DIR)/patch.log; echo "eco: $(ECO_PATCH) does not apply cleanly"; exit 1; fi
+	@cat $(ECO_DIR)/patch.log
+	touch $@
+
+# The patched model must leave every released case as it is, but for the
+# lite test, whose drop phase now reads and clears ERROR bit 5, and the new
+# drop test.
+ECO_CASES_CHANGED := lite.hex drop.hex
+
+eco-cases: $(ECO_SRC)/applied
+	rm -rf $(ECO_SRC)/tests/cases
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases
+	@status=0; \
+	for file in $(ECO_SRC)/tests/cases/*.hex; do \
+	  name=$$(basename $$file); \
+	  if echo " $(ECO_CASES_CHANGED) " | grep -q " $$name "; then \
+	    cmp -s $$file tests/cases/$$name && { echo "eco-cases: $$name is the same as released"; status=1; }; \
+	  else \
+	    cmp -s $$file tests/cases/$$name || { echo "eco-cases: $$name differs from the released case"; status=1; }; \
+	  fi; \
+	done; \
+	for file in tests/cases/*.hex; do \
+	  [ -e $(ECO_SRC)/tests/cases/$$(basename $$file) ] || { echo "eco-cases: $$file is no longer generated"; status=1; }; \
+	done; \
+	exit $$status
+	@echo "eco-cases: only $(ECO_CASES_CHANGED) differ from the released cases"
+
+# the bench's own rules, run inside the patched copy
+ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/mk/bench.mk SHELL=/bin/bash PYTHON=$(PYTHON)
+
+eco-bench: eco-cases
+	mkdir -p $(ECO_DIR)/bench
+	$(ECO_BENCH_MAKE) bench BENCH_DIR=$(abspath $(ECO_DIR))/bench BENCH_TESTS="$(BENCH_TESTS) drop"
+
+# The released testbench and cases on the patched RTL. The lite test reads
+# ERROR with all bits after operations were dropped, so it must fail there
+# and every other run must pass.
+ECO_RELEASE_MISSES := lite
+ECO_RELEASE_DIR := $(ECO_DIR)/release-bench
+
+eco-bench-release: $(ECO_SRC)/applied
+	mkdir -p $(ECO_RELEASE_DIR)
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_RELEASE_DIR) \
+	  BENCH_RTL="$(ECO_SRC)/rtl/kvpu_pkg.sv $(filter-out $(ECO_SRC)/rtl/kvpu_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))) tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv" \
+	  > $(ECO_RELEASE_DIR)/bench.out 2>&1 || true
+	@grep -E '^[a-z/_]+ +(pass|FAIL) ' $(ECO_RELEASE_DIR)/bench.out | tee $(ECO_RELEASE_DIR)/results.txt
+	@grep -h "BENCH FAIL" $(ECO_RELEASE_DIR)/logs/*.log | head -n 5 || true
+	@failed=$$(awk '$$2 == "FAIL" { print $$1 }' $(ECO_RELEASE_DIR)/results.txt | tr '\n' ' ' | sed 's/ $$//'); \
+	runs=$$(wc -l < $(ECO_RELEASE_DIR)/results.txt); \
+	[ $$runs -eq $(words $(BENCH_TESTS) $(CLUSTER_BENCH_TESTS)) ] || { echo "eco-bench-release: $$runs runs reported"; exit 1; }; \
+	[ "$$failed" = "$(ECO_RELEASE_MISSES)" ] || { echo "eco-bench-release: failed '$$failed', expected '$(ECO_RELEASE_MISSES)'"; exit 1; }; \
+	echo "eco-bench-release: only $(ECO_RELEASE_MISSES) fails on the patched RTL, as expected"
+
+# The drop test must fail on each broken copy of the patched RTL in
+# tests/cases/eco_drop_bad: the clear winning over the setting, and the bit
+# set a cycle early or a cycle late.
+ECO_BAD_DIR := tests/cases/eco_drop_bad
+ECO_BAD_CASES := $(basename $(notdir $(wildcard $(ECO_BAD_DIR)/*.patch)))
+
+eco-bench-bad: eco-cases
+	@[ -n "$(ECO_BAD_CASES)" ] || { echo "eco-bench-bad: no cases in $(ECO_BAD_DIR)"; exit 1; }
+	@set -e; for case in $(ECO_BAD_CASES); do \
+	  work=$(abspath $(ECO_DIR))/bad/$$case; rm -rf $$work; mkdir -p $$work/bench; \
+	  cp -rp $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $$work/; \
+	  patch -p1 --batch --fuzz=0 -d $$work -i $(abspath $(ECO_BAD_DIR))/$$case.patch > $$work/patch.log \
+	    || { cat $$work/patch.log; exit 1; }; \
+	  $(MAKE) --no-print-directory -C $$work -f $(CURDIR)/mk/bench.mk SHELL=/bin/bash \
+	    BENCH_DIR=$$work/bench $$work/bench/obj/Vkvpu_tb > $$work/build.log 2>&1 \
+	    || { tail -n 20 $$work/build.log; exit 1; }; \
+	  (cd $$work && bench/obj/Vkvpu_tb +test=drop +period_ns=$(BENCH_PERIOD_NS)) > $$work/drop.log 2>&1 || true; \
+	  grep -h "BENCH FAIL" $$work/drop.log | head -n 3 > $$work/failures.txt || true; \
+	  if [ ! -s $$work/failures.txt ] || [ "$$(grep -v '^- ' $$work/drop.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    tail -n 5 $$work/drop.log; echo "eco-bench-bad: the drop test passed $$case"; exit 1; fi; \
+	  echo "eco-bench-bad: $$case fails the drop test:"; cat $$work/failures.txt; \
+	done
