@@ -63,7 +63,7 @@ start_all=$SECONDS
 
 step lock make lock
 step cases make cases-check
-background test-checks make test-flow-gate test-revb-checks test-spares scan-shift-bad reset-x-bad
+background test-checks make test-revb-checks test-spares scan-shift-bad reset-x-bad
 background bench-cluster signoff run signoff/kvpu_cluster.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_cluster.bench
 background bench-top signoff run signoff/kvpu_top.toml -j 3 --only lock,design,bench,coverage,mutants \
@@ -72,7 +72,7 @@ background bench-top signoff run signoff/kvpu_top.toml -j 3 --only lock,design,b
 # each level through detailed routing to its GDS and hand-off views; the top
 # is made in a call of its own, so that it reads the routed cluster's views
 step flow-cluster make handoff-cluster
-background gate-cluster make flow-gate-cluster check-final-cluster check-spares-cluster
+background gate-cluster make test-flow-gate flow-gate-cluster check-final-cluster check-spares-cluster
 background early-cluster make early-cluster SIGNOFF_CORES=2
 background equiv-cluster make equiv-cluster EQUIV_STAGE=final
 step flow-top make handoff-top
