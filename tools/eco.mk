@@ -13,8 +13,8 @@ $(ECO_SYNTH_DIR)/inputs.sha256: synth-inputs $(BUILD)/eco/src/applied
 	@{ sha256sum $(ECO_SYNTH_FILES) tools/synth.tcl $(SYNTH_SDC_kvpu_top) /opt/signoff/sdc.tcl; \
 	   gatesyn --version; \
 	   echo "top kvpu_top threads $(SYNTH_THREADS) blackboxes $(SYNTH_BLACKBOXES_kvpu_top)"; \
-	   echo "files $(ECO_SYNTH_FILES)"; echo "liberty $(SYNTH_LIBS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   echo "files $(ECO_SYNTH_FILES)"; echo "liberty $(SYNTH_LIBS)"; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_SYNTH_DIR)/synth.v: export SYNTH_LIBERTY = $(SYNTH_LIBS)
 $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/inputs.sha256

@@ -30,8 +30,8 @@ $(BUILD)/$(1)/eqcheck/inputs.sha256: eqcheck-inputs $(EQCHECK_NETLIST_$(1))
 	@{ sha256sum $(EQCHECK_NETLIST_$(1)) $$(SYNTH_FILES_$(1)) tools/eqcheck/$(1).yaml tools/eqcheck/remove_ports.py; \
 	   gatesyn --version; eqcheck --version; \
 	   echo "scan $(EQCHECK_SCAN_$(1)) blackboxes $$(SYNTH_BLACKBOXES_$(1))"; \
-	   echo "files $$(SYNTH_FILES_$(1))"; echo "liberty $$(SYNTH_LIBS)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   echo "files $$(SYNTH_FILES_$(1))"; echo "liberty $$(SYNTH_LIBS)"; } > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
 $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/eqcheck/inputs.sha256
 	rm -f $$@

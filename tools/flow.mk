@@ -16,8 +16,8 @@ pnr-always:
 # rewritten only when that hash changes, so make's dates follow content
 define pnr_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | sed 's/ .*//'; echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+	@new=$(1).$$$$; { sha256sum $(2) | sed 's/ .*//'; echo '$(3)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
 # $(1) level, $(2) short name used in the targets

@@ -33,8 +33,8 @@ $(BUILD)/$(1)/synth/inputs.sha256: synth-inputs
 	@{ sha256sum $$(SYNTH_FILES_$(1)) tools/synth.tcl $$(SYNTH_SDC_$(1)) /opt/signoff/sdc.tcl; \
 	   gatesyn --version; \
 	   echo "top $(1) threads $(SYNTH_THREADS) blackboxes $(SYNTH_BLACKBOXES_$(1))"; \
-	   echo "files $$(SYNTH_FILES_$(1))"; echo "liberty $(SYNTH_LIBS)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   echo "files $$(SYNTH_FILES_$(1))"; echo "liberty $(SYNTH_LIBS)"; } > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
 $(BUILD)/$(1)/synth/synth.v: export SYNTH_LIBERTY = $(SYNTH_LIBS)
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha256
