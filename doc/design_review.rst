@@ -189,3 +189,64 @@ accumulate loops against the period, the clock insertion split between the
 top and the cluster, the pin counts on every edge, the port budgets with
 registered ports, the setup slack that revision A must leave for revision B
 and the IR-drop split.
+
+Release review
+--------------
+
+Release 1.0 was read as an integrator accepting the hand-off would read it,
+and ``make signoff`` was run once from a clean clone. The findings below
+were fixed for release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Neither level holds a spare cell, so a logic fix after the base
+       layers are taped out needs a new base.
+     - high
+     - Spare groups in both levels (Design plan, Spare cells), placed by
+       query, with flops on both clocks clocked from leaves behind no clock
+       gate and stitched into the chains.
+     - ``make check-spares-cluster check-spares-top check-spares-revb`` in
+       the run of runs/13-release-1.0.1.rst, after ``make test-spares``
+   * - R2
+     - The top's flow turned the router's noise cures off for every class,
+       the resets and the clusters' and macros' inputs among them, and
+       sign-off checks neither crosstalk nor glitches.
+     - high
+     - Cures on at both levels; the reset pins moved to the spine's edge,
+       where the router's estimate no longer finds them at risk.
+     - The router's reports of the top's flow (RSZ-9971 gone), in
+       runs/13-release-1.0.1.rst, Noise cures
+   * - R3
+     - The cluster's hand-off shift SDC leaves 7,506 registers, and the
+       top's 127, without a clock in an OpenSTA-based timer.
+     - high
+     - ``test_mode`` is left free in the shift SDC of both levels; the
+       hand-off SDC check fails on any unclocked register.
+     - ``make handoff`` with ``test-check-handoff-sdc``; the counts in
+       runs/13-release-1.0.1.rst, Shift SDC
+   * - R4
+     - The sign-off DRC deck ran on a fifth of the top's windows.
+     - medium
+     - Further runs of the DRC check alone with other seeds.
+     - runs/13-release-1.0.1.rst, DRC coverage, which also states what
+       stays unchecked
+   * - R5
+     - The one ``make signoff`` call from a clean clone failed on the top's
+       mutants check under load, so no single call had passed.
+     - high
+     - The call logs memory and load beside its runs and keeps the
+       sign-off command at 8 cores.
+     - The call of runs/13-release-1.0.1.rst
+   * - R6
+     - No CI run was recorded since revision B and the hand-off joined CI.
+     - low
+     - Independent CI steps run side by side.
+     - runs/14-ci-run.rst

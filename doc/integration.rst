@@ -240,14 +240,14 @@ analysis feeds each net at its bumps, taking each bump as points 2 um apart
 along every strap of its net under the pad, where the pad's via array
 lands.
 
-Each cluster draws 62.7 mW on the sustained workload at the typical
+Each cluster draws 63.2 mW on the sustained workload at the typical
 corner, 42.5 mW of it the SRAMs' assumed power, through its 20 ``VDD`` and
 20 ``VSS`` supply pins, the M6 straps of its abstract, which the top joins
-from its M7 straps. The cluster's own static drop is 0.64% on ``VDD`` and
-0.60% on ``VSS``; the top's, with the four clusters' current at their pins
-and fed at the bumps above, is 1.54% and 1.47% in revision A and
-the same, 1.54% and 1.47% in revision B, each of 0.70 V (runs/12-release.rst).
-The subsystem draws 351.8 mW in all.
+from its M7 straps. The cluster's own static drop is 0.66% on ``VDD`` and
+0.62% on ``VSS``. The top's, with the four clusters' current at their pins
+and fed at the bumps above, is 1.55% and 1.48% in revision A and
+the same, 1.55% and 1.48%, in revision B, each of 0.70 V (runs/13-release-1.0.1.rst).
+The subsystem draws 354.2 mW in all.
 
 Scan
 ----

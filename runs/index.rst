@@ -247,3 +247,48 @@ runs/08-first-signoff.rst.
      -
      - 0 (sign-off DRC, 289 windows)
      - 137,365 um2 die, 57,300 cells, drop 1.54%
+   * - 13-release-1.0.1, cluster
+     - cluster
+     - make signoff, whole sign-off
+     - +16.0
+     - 0
+     - +8.8 at FF
+     -
+     - 0 (sign-off DRC, 46 windows)
+     - 20,261 um2 die, 72,492 cells and 153 spares, drop 0.66%
+   * - 13-release-1.0.1, top
+     - top, revision A
+     - make signoff, whole sign-off
+     - +63.1 (clusters by their views)
+     - 0
+     - +9.1 at FF
+     -
+     - 0 (sign-off DRC, 289 windows)
+     - 137,365 um2 die, 69,501 cells and 312 spares, drop 1.55%
+   * - 14-ci-run
+     - both levels, revision B
+     - make ci, side-by-side steps
+     -
+     -
+     -
+     -
+     -
+     - 17 steps passed in 1,625 s
+   * - 15-metal-eco-trial
+     - top, revision A
+     - metal-only ECO from spares, partial sign-off
+     - +47.9
+     - 0
+     - +9.1 at FF
+     -
+     - 0 (router)
+     - 0 cells added, moved, removed or resized; 50 nets rerouted
+   * - 13-release-1.0.1, revision B
+     - top, revision B
+     - make signoff, whole sign-off
+     - +58.1 (clusters by their views); AXI4 at 52%
+     - 0
+     - +9.0 at FF
+     -
+     - 0 (sign-off DRC, 289 windows)
+     - 69,460 cells and 312 spares; 352 added, 393 removed

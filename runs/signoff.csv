@@ -2,48 +2,48 @@ name,figure,value
 kvpu_cluster,bench_bank_accesses_per_cycle,2.41
 kvpu_cluster,bench_cycles,4117
 kvpu_cluster,bench_macs_per_lane_cycle,1.97
-kvpu_cluster,cell_area_um2,10297.3
+kvpu_cluster,cell_area_um2,10337.7
 kvpu_cluster,core_area_um2,18971.5
 kvpu_cluster,die_area_um2,20260.6
 kvpu_cluster,excepted_endpoints,0
-kvpu_cluster,exceptions,4
-kvpu_cluster,hold_slack_ns,0.009395
+kvpu_cluster,exceptions,3
+kvpu_cluster,hold_slack_ns,0.008757
 kvpu_cluster,period_ns,0.847
-kvpu_cluster,power_mw,62.7144
-kvpu_cluster,setup_slack_ns,0.021902
+kvpu_cluster,power_mw,63.1485
+kvpu_cluster,setup_slack_ns,0.015988
 kvpu_cluster,synth_cells,65708
-kvpu_cluster,timed_endpoints,39590
-kvpu_cluster,wire_length_um,466490
+kvpu_cluster,timed_endpoints,39735
+kvpu_cluster,wire_length_um,467841
 kvpu_top,bench_bank_accesses_per_cycle,2.41
 kvpu_top,bench_cycles,4117
 kvpu_top,bench_macs_per_lane_cycle,1.97
-kvpu_top,cell_area_um2,9868.25
+kvpu_top,cell_area_um2,10881.3
 kvpu_top,core_area_um2,54047.1
 kvpu_top,die_area_um2,137365
 kvpu_top,excepted_endpoints,16
-kvpu_top,exceptions,8
-kvpu_top,hold_slack_ns,0.008535
+kvpu_top,exceptions,7
+kvpu_top,hold_slack_ns,0.009068
 kvpu_top,max_delays_ns,10.847
 kvpu_top,period_ns,0.847
-kvpu_top,power_mw,351.756
-kvpu_top,setup_slack_ns,0.067512
+kvpu_top,power_mw,354.165
+kvpu_top,setup_slack_ns,0.063074
 kvpu_top,synth_cells,43933
-kvpu_top,timed_endpoints,64510
-kvpu_top,wire_length_um,923690
+kvpu_top,timed_endpoints,64599
+kvpu_top,wire_length_um,940754
 kvpu_top-revb,bench_bank_accesses_per_cycle,2.41
 kvpu_top-revb,bench_cycles,4117
 kvpu_top-revb,bench_macs_per_lane_cycle,1.97
-kvpu_top-revb,cell_area_um2,9863.71
+kvpu_top-revb,cell_area_um2,10865.6
 kvpu_top-revb,core_area_um2,54047.1
 kvpu_top-revb,die_area_um2,137365
-kvpu_top-revb,eco_cells_added_or_moved,421
+kvpu_top-revb,eco_cells_added_or_moved,352
 kvpu_top-revb,excepted_endpoints,16
-kvpu_top-revb,exceptions,8
-kvpu_top-revb,hold_slack_ns,0.008484
+kvpu_top-revb,exceptions,7
+kvpu_top-revb,hold_slack_ns,0.009042
 kvpu_top-revb,max_delays_ns,10.847
 kvpu_top-revb,period_ns,0.847
-kvpu_top-revb,power_mw,351.758
-kvpu_top-revb,setup_slack_ns,0.067512
+kvpu_top-revb,power_mw,354.173
+kvpu_top-revb,setup_slack_ns,0.058139
 kvpu_top-revb,synth_cells,43933
-kvpu_top-revb,timed_endpoints,64510
-kvpu_top-revb,wire_length_um,911168
+kvpu_top-revb,timed_endpoints,64599
+kvpu_top-revb,wire_length_um,926514
