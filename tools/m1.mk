@@ -1,52 +1,60 @@
-# revision A's metal-only ECO for ERROR bit 5: spare cells of the routed top
-# are wired in by laypnr, then the final report and the GDS of the stock flow
-# run in a work folder of its own
+# the metal-only ECO for ERROR bit 5 on the routed top of each revision:
+# spare cells of the released database are wired in by laypnr, then the
+# final report and the GDS of the stock flow run in a work folder of its own
 
-M1_WORK ?= $(KVPU_ROOT)/build/kvpu_top_m1
-M1_RESULTS = $(M1_WORK)/results/asap7/kvpu_top/base
-M1_REPORTS = $(M1_WORK)/reports/asap7/kvpu_top/base
-M1_LOGS = $(M1_WORK)/logs/eco
-M1_STAMPS = $(M1_WORK)/stamps
-M1_FINAL = $(M1_WORK)/final
-M1_START = $(kvpu_top_RESULTS)/6_final.odb
-
-M1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(kvpu_top_ROUTE_CONFIG) WORK_HOME=$(M1_WORK) KVPU_ROOT=$(KVPU_ROOT) \
+M1_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(kvpu_top_ROUTE_CONFIG) KVPU_ROOT=$(KVPU_ROOT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) OR_SEED=$(PNR_SEED) PNR_SEED=$(PNR_SEED) \
   SYNTH_NETLIST_FILES=$(abspath $(kvpu_top_NETLIST)) SDC_FILE=$(abspath $(kvpu_top_SDC)) $(kvpu_top_EXTRA)
 
-# The start is the released top's routed database, which a metal-only change
-# must not rebuild, so the rule follows the file's content and not the
-# layout's stamps. A missing database stops the rule.
-$(M1_STAMPS)/eco.hash: pnr-always
-	@[ -f $(M1_START) ] || { echo "eco-m1: no routed top at $(M1_START)"; exit 1; }
-	$(call pnr_stamp,$@,$(M1_START) $(KVPU_ROOT)/flow/eco/m1.tcl $(kvpu_top_SDC),$(kvpu_top_SETTINGS))
+# $(1) revision (a or b), $(2) work folder, $(3) the released revision's
+# results folder, $(4) target suffix
+define m1_stage
+M1_WORK_$(1) ?= $$(KVPU_ROOT)/build/$(2)
+M1_RESULTS_$(1) = $$(M1_WORK_$(1))/results/asap7/kvpu_top/base
+M1_REPORTS_$(1) = $$(M1_WORK_$(1))/reports/asap7/kvpu_top/base
+M1_LOGS_$(1) = $$(M1_WORK_$(1))/logs/eco
+M1_STAMPS_$(1) = $$(M1_WORK_$(1))/stamps
+M1_FINAL_$(1) = $$(M1_WORK_$(1))/final
+M1_START_$(1) = $(3)/6_final.odb
+M1_ORFS_$(1) = $$(MAKE) --no-print-directory $$(M1_ORFS_ARGS) WORK_HOME=$$(M1_WORK_$(1))
 
-$(M1_STAMPS)/eco.done: $(M1_STAMPS)/eco.hash
-	rm -rf $(M1_WORK)/results $(M1_WORK)/reports $(M1_WORK)/logs $(M1_FINAL)
-	mkdir -p $(M1_RESULTS) $(M1_REPORTS) $(M1_LOGS)
-	$(M1_ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-PLATFORM_DIR \
-	  | sed -E 's/^([A-Z_]+): (.*)/export \1="\2"/' > $(M1_LOGS)/settings.sh
-	. $(M1_LOGS)/settings.sh && ECO_DB_IN=$(M1_START) ECO_DB_OUT=$(M1_RESULTS)/6_1_fill.odb \
-	  ECO_SDC=$(abspath $(kvpu_top_SDC)) ECO_DRC_REPORT=$(M1_REPORTS)/6_eco_drc_m1.rpt \
-	  $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/flow/eco/m1.tcl \
-	  2>&1 | tee $(M1_LOGS)/m1.log
-	cp $(kvpu_top_RESULTS)/5_route.sdc $(kvpu_top_RESULTS)/6_1_fill.sdc $(M1_RESULTS)/
-	$(M1_ORFS) do-6_final.sdc do-6_report
-	$(M1_ORFS) do-gds
-	mkdir -p $(M1_FINAL)
-	cp $(M1_RESULTS)/6_final.def $(M1_FINAL)/kvpu_top.def
-	cp $(M1_RESULTS)/6_final.gds $(M1_FINAL)/kvpu_top.gds
-	cp $(M1_RESULTS)/6_final.v $(M1_FINAL)/kvpu_top.v
-	cp $(M1_RESULTS)/6_final.spef $(M1_FINAL)/kvpu_top.spef
-	touch $@
+# The start is the released revision's routed database, which a metal-only
+# change must not rebuild, so the rule follows the file's content and not
+# the layout's stamps. A missing database stops the rule.
+$$(M1_STAMPS_$(1))/eco.hash: pnr-always
+	@[ -f $$(M1_START_$(1)) ] || { echo "eco-m1$(4): no routed top at $$(M1_START_$(1))"; exit 1; }
+	$$(call pnr_stamp,$$@,$$(M1_START_$(1)) $$(KVPU_ROOT)/flow/eco/m1.tcl $$(kvpu_top_SDC),$$(kvpu_top_SETTINGS))
 
-.PHONY: eco-m1
-eco-m1: $(M1_STAMPS)/eco.done
+$$(M1_STAMPS_$(1))/eco.done: $$(M1_STAMPS_$(1))/eco.hash
+	rm -rf $$(M1_WORK_$(1))/results $$(M1_WORK_$(1))/reports $$(M1_WORK_$(1))/logs $$(M1_FINAL_$(1))
+	mkdir -p $$(M1_RESULTS_$(1)) $$(M1_REPORTS_$(1)) $$(M1_LOGS_$(1))
+	$$(M1_ORFS_$(1)) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-PLATFORM_DIR \
+	  | sed -E 's/^([A-Z_]+): (.*)/export \1="\2"/' > $$(M1_LOGS_$(1))/settings.sh
+	. $$(M1_LOGS_$(1))/settings.sh && ECO_DB_IN=$$(M1_START_$(1)) ECO_DB_OUT=$$(M1_RESULTS_$(1))/6_1_fill.odb \
+	  ECO_SDC=$$(abspath $$(kvpu_top_SDC)) ECO_DRC_REPORT=$$(M1_REPORTS_$(1))/6_eco_drc_m1.rpt \
+	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/eco/m1.tcl \
+	  2>&1 | tee $$(M1_LOGS_$(1))/m1.log; exit $$$${PIPESTATUS[0]}
+	cp $(3)/5_route.sdc $(3)/6_1_fill.sdc $$(M1_RESULTS_$(1))/
+	$$(M1_ORFS_$(1)) do-6_final.sdc do-6_report
+	$$(M1_ORFS_$(1)) do-gds
+	mkdir -p $$(M1_FINAL_$(1))
+	cp $$(M1_RESULTS_$(1))/6_final.def $$(M1_FINAL_$(1))/kvpu_top.def
+	cp $$(M1_RESULTS_$(1))/6_final.gds $$(M1_FINAL_$(1))/kvpu_top.gds
+	cp $$(M1_RESULTS_$(1))/6_final.v $$(M1_FINAL_$(1))/kvpu_top.v
+	cp $$(M1_RESULTS_$(1))/6_final.spef $$(M1_FINAL_$(1))/kvpu_top.spef
+	touch $$@
 
-# The patched bench in poppy on the ECO netlist, with the routed cluster, from
-# unknown register values. The drop test must first fail on the released
-# netlist, which lacks ERROR bit 5.
+.PHONY: eco-m1$(4)
+eco-m1$(4): $$(M1_STAMPS_$(1))/eco.done
+endef
+
+$(eval $(call m1_stage,a,kvpu_top_m1,$$(kvpu_top_RESULTS),))
+$(eval $(call m1_stage,b,kvpu_top_revb_m1,$$(REVB_RESULTS),-revb))
+
+# The patched bench in poppy on each ECO netlist, with the routed cluster,
+# from unknown register values. The drop test must first fail on the
+# released netlist, which lacks ERROR bit 5.
 M1_GATE_DIR ?= $(BUILD)/gatesim_m1
 M1_GATE_TESTS ?= $(BENCH_TESTS) drop
 M1_GATE_CELLS = $(ASAP7_CELL_SOURCES) $(abspath $(M1_GATE_DIR))/cells/asap7_L.v $(abspath $(M1_GATE_DIR))/cells/asap7_SL.v \
@@ -63,15 +71,26 @@ elif [ $$code -eq 0 ] || [ $$code -eq 1 ] && grep -q '^BENCH FAIL' $$log; then r
 else tail -n 5 $$log; echo "FAIL eco-m1-gatesim $(1) $(3): simulator exit $$code with no verdict (see $$log)"; exit 1; fi
 endef
 
-.PHONY: eco-m1-gatesim
-eco-m1-gatesim: GATESIM_DIR = $(M1_GATE_DIR)
-eco-m1-gatesim: $(M1_STAMPS)/eco.done eco-cases
-	@rm -rf $(M1_GATE_DIR); mkdir -p $(M1_GATE_DIR)/logs
+# $(1) revision, $(2) released netlist, $(3) ECO netlist
+define m1_gate_pair
+@$(call m1_gate_run,released-$(1),$(2),drop); \
+[ $$result = fail ] || { echo "FAIL eco-m1-gatesim $(1): the drop test passed the released netlist"; exit 1; }; \
+echo "PASS eco-m1-gatesim $(1): the drop test fails on the released netlist: $$(grep -m1 '^SUMMARY' $$log)"
+@status=0; for test in $(M1_GATE_TESTS); do \
+  $(call m1_gate_run,m1-$(1),$(3),$$test); \
+  echo "$$result $(1) $$test: $$(grep -m1 '^SUMMARY' $$log)"; [ $$result = pass ] || status=1; \
+done; exit $$status
+endef
+
+.PHONY: eco-m1-gatesim eco-m1-gatesim-revb
+eco-m1-gatesim eco-m1-gatesim-revb: GATESIM_DIR = $(M1_GATE_DIR)
+
+eco-m1-gatesim: $(M1_STAMPS_a)/eco.done eco-cases
+	@rm -rf $(M1_GATE_DIR)/logs/*-a.*; mkdir -p $(M1_GATE_DIR)/logs
 	@$(gatesim_cells)
-	@$(call m1_gate_run,released,$(kvpu_top_FINAL)/kvpu_top.v,drop); \
-	[ $$result = fail ] || { echo "FAIL eco-m1-gatesim: the drop test passed the released netlist"; exit 1; }; \
-	echo "PASS eco-m1-gatesim: the drop test fails on the released netlist: $$(grep -m1 '^SUMMARY' $$log)"
-	@status=0; for test in $(M1_GATE_TESTS); do \
-	  $(call m1_gate_run,m1,$(M1_FINAL)/kvpu_top.v,$$test); \
-	  echo "$$result $$test: $$(grep -m1 '^SUMMARY' $$log)"; [ $$result = pass ] || status=1; \
-	done; exit $$status
+	$(call m1_gate_pair,a,$(kvpu_top_FINAL)/kvpu_top.v,$(M1_FINAL_a)/kvpu_top.v)
+
+eco-m1-gatesim-revb: $(M1_STAMPS_b)/eco.done eco-cases
+	@rm -rf $(M1_GATE_DIR)/logs/*-b.*; mkdir -p $(M1_GATE_DIR)/logs
+	@$(gatesim_cells)
+	$(call m1_gate_pair,b,$(REVB_FINAL)/kvpu_top.v,$(M1_FINAL_b)/kvpu_top.v)
