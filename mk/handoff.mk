@@ -7,7 +7,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_KIT = $(HANDOFF_WORK)/kit.sh
 HANDOFF_TIMER ?= openroad
-HANDOFF_REVISIONS ?= a b
+HANDOFF_REVISIONS ?= a b a_m1 b_m1
 HANDOFF_MODES = func shift
 
 # cluster
@@ -32,6 +32,18 @@ HANDOFF_TOP_VIEW_SDC_a ?= constraints/kvpu_top_flow.sdc
 HANDOFF_TOP_VIEW_SDC_b ?= constraints/kvpu_top_flow.sdc
 HANDOFF_TOP_TITLE_a = kvpu_top revision A
 HANDOFF_TOP_TITLE_b = kvpu_top revision B
+
+# the metal-only ECO of each revision (ERROR bit 5)
+HANDOFF_TOP_WORK_a_m1 ?= $(BUILD)/kvpu_top_m1
+HANDOFF_TOP_WORK_b_m1 ?= $(BUILD)/kvpu_top_revb_m1
+HANDOFF_TOP_SDC_func_a_m1 ?= $(HANDOFF_TOP_SDC_func_a)
+HANDOFF_TOP_SDC_shift_a_m1 ?= $(HANDOFF_TOP_SDC_shift_a)
+HANDOFF_TOP_SDC_func_b_m1 ?= $(HANDOFF_TOP_SDC_func_b)
+HANDOFF_TOP_SDC_shift_b_m1 ?= $(HANDOFF_TOP_SDC_shift_b)
+HANDOFF_TOP_VIEW_SDC_a_m1 ?= $(HANDOFF_TOP_VIEW_SDC_a)
+HANDOFF_TOP_VIEW_SDC_b_m1 ?= $(HANDOFF_TOP_VIEW_SDC_b)
+HANDOFF_TOP_TITLE_a_m1 = kvpu_top revision A with the metal-only ECO m1
+HANDOFF_TOP_TITLE_b_m1 = kvpu_top revision B with the metal-only ECO m1
 HANDOFF_TOP_MACRO_LEFS = $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef $(HANDOFF_CLUSTER)/kvpu_cluster.lef
 handoff_top_macro_libs = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_CLUSTER)/kvpu_cluster_$(1).lib
 

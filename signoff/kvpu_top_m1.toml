@@ -1,6 +1,6 @@
 include = ["signoff/kvpu_top.limits.toml", "signoff/kvpu_top.bumps.toml"]
 name = "kvpu_top-m1"
-design = "designs/kvpu_top.json"
+design = "designs/kvpu_top_eco.json"
 patience = 4
 
 # the cluster's views: the routed block's by default; -D points them at the placement estimates
@@ -10,7 +10,8 @@ cluster_slow = "build/kvpu_cluster/final/kvpu_cluster_slow.lib"
 cluster_typical = "build/kvpu_cluster/final/kvpu_cluster_typical.lib"
 cluster_fast = "build/kvpu_cluster/final/kvpu_cluster_fast.lib"
 
-# the reference is the synthesized netlist of the patched RTL (ERROR bit 5)
+# the patched sources (ERROR bit 5) and the synthesized netlist of their RTL,
+# the reference for the proofs
 [files]
 synth = "build/eco/kvpu_top/synth/synth.v"
 def = "build/kvpu_top_m1/final/kvpu_top.def"
@@ -130,4 +131,4 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and the top's chains then end on u_cluster0's scan inputs, which only shift reads; the RTL passes the chains through the clusters only"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/src/tests/cases"
