@@ -26,6 +26,7 @@ KINDS = {
     "fflite": r"SDFHx1",
 }
 TIES = ("tiehi", "tielo")
+TIE_CELL = re.compile(r"TIE(HI|LO)x\w+")
 FLOP_DOMAINS = {"ff": "clk", "fflite": "clk_lite"}
 DOMAINS = ("clk", "clk_lite")
 PLACED = ("PLACED", "FIRM", "FIXED")
@@ -268,7 +269,7 @@ def spare_cells(names):
     return spares, unnamed
 
 
-def check_placement(spares, components, rows, macros, sites, units, failures):
+def check_placement(spares, components, rows, macros, sites, units, failures, free):
     areas = []
     for site, x, y, across, up, step_x, step_y in rows:
         if site not in sites:
@@ -290,7 +291,8 @@ def check_placement(spares, components, rows, macros, sites, units, failures):
         if not any(left <= x and x + width <= right and bottom <= y and y + height <= top
                    for left, bottom, right, top in areas):
             failures.append("spares.place: %s at (%.3f %.3f) is outside every row" % (name, x / units, y / units))
-        centres[group].append(((x + width / 2) / units, (y + height / 2) / units))
+        if name in free:
+            centres[group].append(((x + width / 2) / units, (y + height / 2) / units))
     return areas, {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
                    for group, points in centres.items()}
 
@@ -299,8 +301,8 @@ def more(ends):
     return " and %d more" % (len(ends) - 1) if len(ends) > 1 else ""
 
 
-def check_ties(design, spares, failures):
-    for name, (group, kind) in sorted(spares.items()):
+def check_ties(design, spares, failures, checked):
+    for name, (group, kind) in sorted(checked.items()):
         cell = design.cells[name]
         macro = design.macros[cell.master]
         if kind == "tielo":
@@ -337,6 +339,66 @@ def check_ties(design, spares, failures):
                                 % (name, pin, net, design.describe(drivers[0])))
             elif spares[driver][0] != group:
                 failures.append("spares.tie: %s %s is tied by %s of group %s" % (name, pin, driver, spares[driver][0]))
+
+
+def read_taken(path):
+    names = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if len(words) > 1:
+            raise CheckError("%s:%d: not one cell name: %s" % (path, number, line.strip()))
+        names += words
+    if not names:
+        raise CheckError("%s names no taken spare" % path)
+    return sorted(set(names))
+
+
+def tie_driver(design, taken, net):
+    """The free tie cell or constant that holds a net, or None when logic drives it."""
+    if net.startswith("'"):
+        return "constant %s" % net[1:]
+    for name, _ in design.drivers.get(net, []):
+        if name is not None and name not in taken and TIE_CELL.fullmatch(design.cells[name].master.split("_")[0]):
+            return name
+    return None
+
+
+def check_taken(design, spares, taken, failures):
+    for name, (group, kind) in sorted(taken.items()):
+        cell = design.cells[name]
+        macro = design.macros[cell.master]
+        outputs = [] if kind in FLOP_DOMAINS else macro.signal_pins("OUTPUT")
+        inputs = ["D"] if kind in FLOP_DOMAINS else macro.signal_pins("INPUT")
+
+        # loads on free spares do not count, since a taken tie cell still holds them
+        used = []
+        for pin in outputs:
+            net = cell.pins.get(pin)
+            loads = design.loads.get(net, []) if net else []
+            if any(load not in spares or load in taken for load, _ in loads):
+                used.append(pin)
+        tied = []
+        problems = []
+        for pin in inputs:
+            net = cell.pins.get(pin)
+            if not net:
+                problems.append("spares.taken: %s %s is unconnected" % (name, pin))
+                continue
+            tie = tie_driver(design, taken, net)
+            drivers = design.drivers.get(net, [])
+            if tie:
+                tied.append((pin, net, tie))
+            elif len(drivers) != 1:
+                problems.append("spares.taken: %s %s is on net %s with %d drivers" % (name, pin, net, len(drivers)))
+
+        if len(tied) == len(inputs) and not used:
+            failures.append("spares.taken: %s is still on its ties" % name)
+            continue
+        failures += problems
+        for pin, net, tie in tied:
+            failures.append("spares.taken: %s %s is still on net %s of %s" % (name, pin, net, tie))
+        if outputs and not used:
+            failures.append("spares.taken: %s %s drives no logic" % (name, outputs[0]))
 
 
 def trace_chains(design):
@@ -470,6 +532,19 @@ def minimum(text):
     return domain, int(count)
 
 
+def taken_table(design, taken, components, units):
+    rows = [["taken", "kind", "group", "placed at (um)", "cell", "net"]]
+    for name, (group, kind) in sorted(taken.items(), key=lambda item: (item[1][0], item[0])):
+        cell = design.cells[name]
+        master, (status, x, y, orient) = components.get(name, (cell.master, ("UNPLACED", 0, 0, "N")))
+        macro = design.macros[cell.master]
+        pin = "D" if kind in FLOP_DOMAINS else macro.signal_pins("OUTPUT")[0]
+        rows.append([name, kind, group, "%.3f %.3f" % (x / units, y / units), cell.master,
+                     "%s %s" % (pin, cell.pins.get(pin) or "-")])
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    return ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
+
+
 def table(spares, centres, domains):
     rows = [["group", "x (um)", "y (um)", "cells", "ties", "gates", "clk", "clk_lite", "kinds"]]
     for group in sorted({group for group, _ in spares.values()}):
@@ -497,6 +572,9 @@ def main():
     parser.add_argument("--min-spares", type=int, required=True, metavar="N")
     parser.add_argument("--grid", type=float, default=5.0, metavar="UM", help="sample pitch along the rows")
     parser.add_argument("--clock", default="clk", help="clock port of the level")
+    parser.add_argument("--taken-from", metavar="FILE",
+                        help="spares that an ECO has taken, one name a line; the spread and counts are then "
+                             "judged on the free spares")
     args = parser.parse_args()
 
     failures = []
@@ -518,8 +596,18 @@ def main():
         if not spares:
             failures.append("spares.count: the netlist holds no spare cell")
 
-        areas, centres = check_placement(spares, components, rows, macros, sites, units, failures)
-        check_ties(design, spares, failures)
+        taken = {}
+        if args.taken_from is not None:
+            for name in read_taken(args.taken_from):
+                if name in spares:
+                    taken[name] = spares[name]
+                else:
+                    failures.append("spares.taken: %s is not a spare cell of the netlist" % name)
+        free = {name: value for name, value in spares.items() if name not in taken}
+
+        areas, centres = check_placement(spares, components, rows, macros, sites, units, failures, free)
+        check_ties(design, spares, failures, free)
+        check_taken(design, spares, taken, failures)
         chains, chain_of = check_scan(design, spares, failures)
         domains = check_clocks(design, spares, args.clock, failures)
     except (OSError, ValueError, IndexError, CheckError, NetlistError) as error:
@@ -538,25 +626,38 @@ def main():
         distance, x, y, group = -1.0, 0.0, 0.0, ""
         failures.append("spares.spread: no placed spare group")
 
-    counts = collections.Counter(domains.values())
+    counts = collections.Counter(domain for name, domain in domains.items() if name in free)
+    free_word = "free " if args.taken_from is not None else ""
     for domain, least in args.min_flops:
         if counts[domain] < least:
-            failures.append("spares.count: %d spare flops clocked on %s, fewer than %d"
-                            % (counts[domain], domain, least))
-    if len(spares) < args.min_spares:
-        failures.append("spares.count: %d spare cells, fewer than %d" % (len(spares), args.min_spares))
+            failures.append("spares.count: %d %sspare flops clocked on %s, fewer than %d"
+                            % (counts[domain], free_word, domain, least))
+    if len(free) < args.min_spares:
+        failures.append("spares.count: %d %sspare cells, fewer than %d" % (len(free), free_word, args.min_spares))
 
     lines = ["FAIL " + failure for failure in failures] + ([""] if failures else [])
-    lines += table(spares, centres, domains) + [""]
-    lines.append("%s: %d spare cells in %d groups; %d chains traced, %d spare flops on them; flops by domain: %s"
-                 % (level, len(spares), len({group for group, _ in spares.values()}), len(chains),
-                    sum(1 for name in spares if name in chain_of),
-                    ", ".join("%s %d" % (domain, counts[domain]) for domain in DOMAINS)))
+    lines += table(free, centres, domains) + [""]
+    if args.taken_from is not None:
+        lines += taken_table(design, taken, components, units) + [""]
+        lines.append("%s: %d spare cells in %d groups, %d taken by the ECO and %d free; %d chains traced, "
+                     "%d spare flops on them; free flops by domain: %s"
+                     % (level, len(spares), len({group for group, _ in spares.values()}), len(taken), len(free),
+                        len(chains), sum(1 for name in spares if name in chain_of),
+                        ", ".join("%s %d" % (domain, counts[domain]) for domain in DOMAINS)))
+    else:
+        lines.append("%s: %d spare cells in %d groups; %d chains traced, %d spare flops on them; flops by domain: %s"
+                     % (level, len(spares), len({group for group, _ in spares.values()}), len(chains),
+                        sum(1 for name in spares if name in chain_of),
+                        ", ".join("%s %d" % (domain, counts[domain]) for domain in DOMAINS)))
     if distance >= 0:
-        lines.append("spread: farthest row point (%.2f %.2f) is %.2f um from group %s, limit %.2f um, "
-                     "sampled every %.1f um" % (x, y, distance, group, args.max_distance, args.grid))
+        lines.append("spread%s: farthest row point (%.2f %.2f) is %.2f um from group %s, limit %.2f um, "
+                     "sampled every %.1f um" % (" of the free spares" if free_word else "", x, y, distance, group,
+                                                args.max_distance, args.grid))
     if failures:
         lines.append("SPARES FAIL %s: %d failure%s" % (level, len(failures), "" if len(failures) == 1 else "s"))
+    elif free_word:
+        lines.append("SPARES PASS %s: %d free spare cells and %d taken, %d groups, spread %.2f um" % (
+            level, len(free), len(taken), len(centres), distance))
     else:
         lines.append("SPARES PASS %s: %d spare cells, %d groups, spread %.2f um" % (
             level, len(spares), len(centres), distance))
