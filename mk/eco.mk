@@ -31,9 +31,13 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_RELEASED)
 # drop test.
 ECO_CASES_CHANGED := lite.hex drop.hex
 
+# The cases are generated aside and replace the folder only when they
+# differ, so that a run that reads them meanwhile never finds it empty.
 eco-cases: $(ECO_SRC)/applied
-	rm -rf $(ECO_SRC)/tests/cases
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases
+	new=$(ECO_SRC)/tests/cases.new.$$$$; rm -rf $$new; \
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $$new || { rm -rf $$new; exit 1; }; \
+	if diff -rq $$new $(ECO_SRC)/tests/cases > /dev/null 2>&1; then rm -rf $$new; \
+	else rm -rf $(ECO_SRC)/tests/cases; mv $$new $(ECO_SRC)/tests/cases; fi
 	@status=0; \
 	for file in $(ECO_SRC)/tests/cases/*.hex; do \
 	  name=$$(basename $$file); \
