@@ -41,6 +41,13 @@ background() {
   ( start=$SECONDS; "$@" > "$log_dir/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$log_dir/$name.status" ) &
 }
 
+# a background step that a later step reads must have ended first
+wait_for() {
+  while [ ! -f "$log_dir/$1.status" ]; do
+    sleep 5
+  done
+}
+
 collect() {
   wait
   for name in "${background_names[@]}"; do
@@ -64,6 +71,7 @@ start_all=$SECONDS
 step lock make lock
 step cases make cases-check
 background test-checks make test-revb-checks test-spares scan-shift-bad reset-x-bad
+background eco-sources make eco-bench eco-bench-release eco-bench-bad eco-synth test-spares-eco
 background bench-cluster signoff run signoff/kvpu_cluster.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_cluster.bench
 background bench-top signoff run signoff/kvpu_top.toml -j 3 --only lock,design,bench,coverage,mutants \
@@ -83,6 +91,17 @@ background gatesim make scan-shift-cluster scan-shift-top reset-x-cluster reset-
 step flow-revb make handoff-revb
 background checks-revb make check-final-revb cluster-instances axi-pins check-spares-revb
 background equiv-revb make equiv-revb
+
+# the metal-only ECO of each revision, once the patched netlist stands;
+# its frozen layers, proof and structure by the sign-off command, and its
+# own checks
+wait_for eco-sources
+step flow-m1 make eco-m1 eco-m1-revb
+background checks-m1 make check-spares-m1 check-spares-m1-revb eco-m1-gatesim eco-m1-gatesim-revb
+background frozen-m1 signoff run signoff/kvpu_top_m1.toml -j 2 --only lock,frozen,equiv,structure \
+  --out build/signoff/kvpu_top-m1.frozen
+background frozen-m1-revb signoff run signoff/kvpu_top_revb_m1.toml -j 2 --only lock,frozen,equiv,structure \
+  --out build/signoff/kvpu_top-revb-m1.frozen
 collect
 echo "whole run: $((SECONDS - start_all)) s"
 

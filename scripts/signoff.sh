@@ -6,6 +6,20 @@ set -u
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
+# SIGNOFF_LEVELS names the configurations to sign off, all by default; the
+# layouts that they read are built in any case
+all_levels="kvpu_cluster kvpu_top kvpu_top_revb kvpu_top_m1 kvpu_top_revb_m1"
+levels=${SIGNOFF_LEVELS:-$all_levels}
+for level in $levels; do
+  [[ " $all_levels " == *" $level "* ]] || { echo "unknown level $level (known: $all_levels)"; exit 2; }
+done
+# every top reads the cluster's views, parasitics and drop, so the cluster
+# is signed off in every call
+[[ " $levels " == *" kvpu_cluster "* ]] || levels="kvpu_cluster $levels"
+echo "levels: $levels"
+wanted() {
+  [[ " $levels " == *" $1 "* ]]
+}
 # SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv in place
 # of comparing them, for a run that sets new reference figures
 record=()
@@ -44,8 +58,8 @@ verdict() {
   local level=$1
   local start=$SECONDS
   echo "=== signoff-$level"
-  local name=$level
-  [ "$level" = kvpu_top_revb ] && name=kvpu_top-revb
+  local name=${level//_revb/-revb}
+  name=${name//_m1/-m1}
   signoff run signoff/$level.toml -j "$cores" "${record[@]}" --out build/signoff/$name > "$log_dir/signoff-$level.log" 2>&1
   local last
   last=$(tail -n 1 "$log_dir/signoff-$level.log")
@@ -60,39 +74,80 @@ verdict() {
 
 # the cluster first: the top reads its hand-off views
 step flow-cluster make handoff-cluster
-step floorplan-cluster make check-final-cluster
-step spares-cluster make check-spares-cluster
-step gate-cluster make flow-gate-cluster
-verdict kvpu_cluster
+if wanted kvpu_cluster; then
+  step floorplan-cluster make check-final-cluster
+  step spares-cluster make check-spares-cluster
+  step gate-cluster make flow-gate-cluster
+  verdict kvpu_cluster
+fi
 step flow-top make handoff-top
-step floorplan-top make check-final-top
-step spares-top make check-spares-top
-step gate-top make flow-gate-top
-step bump-sources make bump-sources-check
-verdict kvpu_top
+if wanted kvpu_top; then
+  step floorplan-top make check-final-top
+  step spares-top make check-spares-top
+  step gate-top make flow-gate-top
+  step bump-sources make bump-sources-check
+  verdict kvpu_top
+fi
 
 # revision B: the ECO on revision A's routed top, its own checks against
 # revision A, its proof against the RTL, then its sign-off
-step flow-revb make handoff-revb
-step checks-revb make check-final-revb cluster-instances axi-pins check-spares-revb
-step equiv-revb make equiv-revb
-verdict kvpu_top_revb
+if wanted kvpu_top_revb || wanted kvpu_top_revb_m1; then
+  step flow-revb make handoff-revb
+fi
+if wanted kvpu_top_revb; then
+  step checks-revb make check-final-revb cluster-instances axi-pins check-spares-revb
+  step equiv-revb make equiv-revb
+  verdict kvpu_top_revb
+fi
 
-# own checks on the signed-off netlists and parasitics of both revisions
-step flat-timing make flat-timing FLAT_SPEF_TAG_slow=SS FLAT_SPEF_TAG_typical=TT FLAT_SPEF_TAG_fast=FF \
-  FLAT_TOP_NETLIST=build/signoff/kvpu_top/layout/final.v FLAT_TOP_SPEF=build/signoff/kvpu_top/parasitics/%.spef \
-  FLAT_BLOCK_NETLIST=build/signoff/kvpu_cluster/layout/final.v FLAT_BLOCK_SPEF=build/signoff/kvpu_cluster/parasitics/%.spef
-step flat-timing-revb make flat-timing FLAT_DIR=build/flat-revb \
-  FLAT_SPEF_TAG_slow=SS FLAT_SPEF_TAG_typical=TT FLAT_SPEF_TAG_fast=FF FLAT_SDC_func=constraints/kvpu_top_revb_func.sdc \
-  FLAT_TOP_NETLIST=build/signoff/kvpu_top-revb/layout/final.v FLAT_TOP_SPEF=build/signoff/kvpu_top-revb/parasitics/%.spef \
-  FLAT_BLOCK_NETLIST=build/signoff/kvpu_cluster/layout/final.v FLAT_BLOCK_SPEF=build/signoff/kvpu_cluster/parasitics/%.spef
+# the metal-only ECO of each revision: the patched sources and their
+# netlist, the ECO stage on the released layout, its own checks, then its
+# sign-off
+if wanted kvpu_top_m1 || wanted kvpu_top_revb_m1; then
+  step eco-sources make eco-cases eco-synth eco-bench-bad
+fi
+if wanted kvpu_top_m1; then
+  step flow-m1 make eco-m1
+  step checks-m1 make check-spares-m1 eco-m1-gatesim
+  step gatesim-m1 make scan-shift-top reset-x-top GATESIM_DIR=build/gatesim-m1 \
+    GATESIM_TOP_NETLIST=build/kvpu_top_m1/final/kvpu_top.v
+  verdict kvpu_top_m1
+fi
+if wanted kvpu_top_revb_m1; then
+  step flow-m1-revb make eco-m1-revb
+  step checks-m1-revb make check-spares-m1-revb eco-m1-gatesim-revb
+  step gatesim-m1-revb make scan-shift-top reset-x-top GATESIM_DIR=build/gatesim-m1-revb \
+    GATESIM_TOP_NETLIST=build/kvpu_top_revb_m1/final/kvpu_top.v
+  verdict kvpu_top_revb_m1
+fi
+
+# own checks on the signed-off netlists and parasitics, with the cluster's
+# from its sign-off run
+flat_timing() {
+  local level=$1 sdc=$2
+  make flat-timing FLAT_DIR=build/flat-$level \
+    FLAT_SPEF_TAG_slow=SS FLAT_SPEF_TAG_typical=TT FLAT_SPEF_TAG_fast=FF FLAT_SDC_func=$sdc \
+    FLAT_TOP_NETLIST=build/signoff/$level/layout/final.v FLAT_TOP_SPEF=build/signoff/$level/parasitics/%.spef \
+    FLAT_BLOCK_NETLIST=build/signoff/kvpu_cluster/layout/final.v FLAT_BLOCK_SPEF=build/signoff/kvpu_cluster/parasitics/%.spef
+}
+wanted kvpu_top && step flat-timing flat_timing kvpu_top constraints/kvpu_top_func.sdc
+wanted kvpu_top_revb && step flat-timing-revb flat_timing kvpu_top-revb constraints/kvpu_top_revb_func.sdc
+wanted kvpu_top_m1 && step flat-timing-m1 flat_timing kvpu_top-m1 constraints/kvpu_top_func.sdc
+wanted kvpu_top_revb_m1 && step flat-timing-m1-revb flat_timing kvpu_top-revb-m1 constraints/kvpu_top_revb_func.sdc
 step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
-step gatesim-revb make scan-shift-top reset-x-top GATESIM_DIR=build/gatesim-revb \
-  GATESIM_TOP_NETLIST=build/kvpu_top_revb/final/kvpu_top.v
-step latency-revb make trace-compare
-step drop-sum make drop-sum
+if wanted kvpu_top_revb; then
+  step gatesim-revb make scan-shift-top reset-x-top GATESIM_DIR=build/gatesim-revb \
+    GATESIM_TOP_NETLIST=build/kvpu_top_revb/final/kvpu_top.v
+  step latency-revb make trace-compare
+fi
+drop_reports=()
+for level in kvpu_top kvpu_top-revb kvpu_top-m1 kvpu_top-revb-m1; do
+  wanted "${level//-/_}" && drop_reports+=(build/signoff/$level/report.json)
+done
+[ ${#drop_reports[@]} -gt 0 ] && step drop-sum make drop-sum DROP_TOP_REPORTS="${drop_reports[*]}"
 
 echo
+echo "levels: $levels"
 printf '%s\n' "${results[@]}"
 awk 'BEGIN { peak = 0 } $2 > peak { peak = $2; at = $1 } END { printf "memory: peak %d MB in use at %s (resources.log)\n", peak, at }' \
   "$log_dir/resources.log"
