@@ -101,3 +101,38 @@ eco-bench-bad: eco-cases
 	    tail -n 5 $$work/drop.log; echo "eco-bench-bad: the drop test passed $$case"; exit 1; fi; \
 	  echo "eco-bench-bad: $$case fails the drop test:"; cat $$work/failures.txt; \
 	done
+
+# The layers that each ECO changed against its released layout, with M8, M9
+# and their vias held and the supply nets unchanged; with ECO_LAYERS_DRC_a or
+# _b naming sign-off output folders, the windows with a change are held
+# against the windows that their DRC runs drew.
+ECO_LAYERS_DIR := $(ECO_DIR)/layers
+ECO_LAYERS_BAD := tests/cases/eco_layers_bad
+ECO_LAYERS_DRC_a ?=
+ECO_LAYERS_DRC_b ?=
+
+.PHONY: eco-layers test-eco-layers
+
+test-eco-layers:
+	@mkdir -p $(ECO_LAYERS_DIR)
+	@python3 scripts/eco_layers.py --before $(ECO_LAYERS_BAD)/before.def --after $(ECO_LAYERS_BAD)/good.def \
+	  > $(ECO_LAYERS_DIR)/good.out 2>&1 || { cat $(ECO_LAYERS_DIR)/good.out; echo "FAIL test-eco-layers: the good case failed"; exit 1; }
+	@for case in bad unknown_via before; do \
+	  if python3 scripts/eco_layers.py --before $(ECO_LAYERS_BAD)/before.def --after $(ECO_LAYERS_BAD)/$$case.def \
+	       > $(ECO_LAYERS_DIR)/$$case.out 2>&1; then \
+	    cat $(ECO_LAYERS_DIR)/$$case.out; echo "FAIL test-eco-layers: $$case.def passed"; exit 1; fi; \
+	  grep '^FAIL' $(ECO_LAYERS_DIR)/$$case.out; \
+	done > $(ECO_LAYERS_DIR)/bad.fails
+	@diff -u $(ECO_LAYERS_BAD)/expected_failures.txt $(ECO_LAYERS_DIR)/bad.fails \
+	  || { echo "FAIL test-eco-layers: the check failed otherwise than expected"; exit 1; }
+	@echo "PASS test-eco-layers: the check failed on $(ECO_LAYERS_BAD) as expected and passed its good case"
+
+eco-layers: test-eco-layers
+	@status=0; \
+	python3 scripts/eco_layers.py --before $(BUILD)/kvpu_top/final/kvpu_top.def \
+	  --after $(BUILD)/kvpu_top_m1/final/kvpu_top.def --json $(ECO_LAYERS_DIR)/a.json \
+	  $(if $(ECO_LAYERS_DRC_a),--drc $(ECO_LAYERS_DRC_a)) | tee $(ECO_LAYERS_DIR)/a.rpt || status=1; \
+	python3 scripts/eco_layers.py --before $(BUILD)/kvpu_top_revb/final/kvpu_top.def \
+	  --after $(BUILD)/kvpu_top_revb_m1/final/kvpu_top.def --json $(ECO_LAYERS_DIR)/b.json \
+	  $(if $(ECO_LAYERS_DRC_b),--drc $(ECO_LAYERS_DRC_b)) | tee $(ECO_LAYERS_DIR)/b.rpt || status=1; \
+	exit $$status

@@ -71,7 +71,7 @@ start_all=$SECONDS
 step lock make lock
 step cases make cases-check
 background test-checks make test-revb-checks test-spares scan-shift-bad reset-x-bad
-background eco-sources make eco-bench eco-bench-release eco-bench-bad eco-synth test-spares-eco
+background eco-sources make eco-bench eco-bench-release eco-bench-bad eco-synth test-spares-eco test-eco-layers test-eco-trace-compare
 background bench-cluster signoff run signoff/kvpu_cluster.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_cluster.bench
 background bench-top signoff run signoff/kvpu_top.toml -j 3 --only lock,design,bench,coverage,mutants \
@@ -97,7 +97,9 @@ background equiv-revb make equiv-revb
 # own checks
 wait_for eco-sources
 step flow-m1 make eco-m1 eco-m1-revb
-background checks-m1 make check-spares-m1 check-spares-m1-revb eco-m1-gatesim eco-m1-gatesim-revb
+background checks-m1 make check-spares-m1 check-spares-m1-revb eco-m1-gatesim eco-m1-gatesim-revb M1_GATE_TESTS="drop lite"
+background layers-m1 make eco-layers
+background ports-m1 make eco-trace-compare
 background frozen-m1 signoff run signoff/kvpu_top_m1.toml -j 2 --only lock,frozen,equiv,structure \
   --out build/signoff/kvpu_top-m1.frozen
 background frozen-m1-revb signoff run signoff/kvpu_top_revb_m1.toml -j 2 --only lock,frozen,equiv,structure \

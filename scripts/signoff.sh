@@ -140,6 +140,10 @@ if wanted kvpu_top_revb; then
     GATESIM_TOP_NETLIST=build/kvpu_top_revb/final/kvpu_top.v
   step latency-revb make trace-compare
 fi
+if wanted kvpu_top_m1 || wanted kvpu_top_revb_m1; then
+  step layers-m1 make eco-layers ECO_LAYERS_DRC_a=build/signoff/kvpu_top-m1 ECO_LAYERS_DRC_b=build/signoff/kvpu_top-revb-m1
+  step ports-m1 make eco-trace-compare
+fi
 drop_reports=()
 for level in kvpu_top kvpu_top-revb kvpu_top-m1 kvpu_top-revb-m1; do
   wanted "${level//-/_}" && drop_reports+=(build/signoff/$level/report.json)
