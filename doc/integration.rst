@@ -401,6 +401,41 @@ operation link's inputs to 50% of the ``clk`` period; every other pin, the
 clock tree, the outline, the bump sites and the cluster views stay as in
 revision A.
 
+Release 1.1: metal-only ECO
+---------------------------
+
+Release 1.1 adds ERROR bit 5, which is set two cycles after the dispatcher
+drops an operation that names no enabled cluster, to both revisions of the
+top (interface specification as patched by ``eco/error_drop.patch``,
+Control registers). The change is made on release 1.0.1's routed top of
+each revision by rewiring 23 spare cells, with no cell added, removed,
+moved or resized (``make eco-m1 eco-m1-revb``, ``flow/eco/m1.tcl``). The
+ECO revisions are signed off as ``kvpu_top-m1`` (revision A) and
+``kvpu_top-revb-m1`` (revision B).
+
+For the SoC the change is the following:
+
+* Software sees ERROR bit 5 and, through IRQ_STATUS bit 1 and its enable,
+  ``lite_irq`` after an operation was dropped. A W1C write of 1 to the bit
+  clears it, so ``lite_wdata[5]`` is now read. Every other register, port
+  latency and handshake is as in release 1.0.1.
+* Every pin, the pin order, the outline, the clock tree, the budgets, the
+  bump sites and the cluster views stay as released. Each ECO revision's
+  hand-off SDC files are those of its revision.
+* The masks of M1 to M7 and V1 to V6 of the top change, and only near the
+  spare groups and the new wires. The base layers, M8, M9, V7 and V8 are
+  unchanged, and so is the cluster's GDS. ``make eco-layers`` lists the
+  changed layers and windows of each ECO.
+
+``make handoff`` writes the ECO revisions beside the released ones, in
+``kvpu_top_a_m1`` and ``kvpu_top_b_m1``, with the same files and checks as
+``kvpu_top_a`` and ``kvpu_top_b``. Their Liberty models differ from the
+released ones in the arcs of ``lite_wdata[5]``, which now ends on a
+register, and in the timing of the paths that the ECO's wires load. The
+pin's input capacitance rises from 0.016 fF to 18.6 fF at the slow corner
+(``lite_wdata[4]``: 15.3 fF), since its new wire runs 155 um over
+``u_cluster0`` to a buffer in the spine.
+
 The ASAP7 SRAM models have no layout, so the SRAM macros are empty cells in
 every GDS. The views rest on the typical-only SRAM models, and every timing
 and power figure that depends on them is an estimate.
