@@ -250,3 +250,88 @@ were fixed for release 1.0.1.
      - low
      - Independent CI steps run side by side.
      - runs/14-ci-run.rst
+
+Release 1.1 review
+------------------
+
+ERROR bit 5 was read as a change to a taped-out base: first the
+specification fix itself, then each place where a metal-only build could
+go wrong. The cases and their tests are below; runs/16-release-1.1.rst
+holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - The dispatcher drops an operation that names no enabled cluster,
+       and software cannot learn that it was lost.
+     - medium
+     - ERROR bit 5, set two cycles after the drop and cleared by W1C, with
+       IRQ_STATUS bit 1; the setting wins over a clear in the same cycle
+       (``eco/error_drop.patch``).
+     - ``make eco-bench`` (``+test=drop``), ``eco-bench-bad`` (three
+       broken copies fail), the sign-off bench, coverage, mutants and
+       gate-level checks of both ECO configurations
+   * - E2
+     - The clear path reads ``lite_wdata[5]``, whose pin lies on M7 over
+       ``u_cluster0``, where M1 to M6 belong to the cluster, so a new wire
+       could need a supply layer or break a cluster's wiring.
+     - high
+     - The wire runs on M7 to a spare buffer in the spine and down through
+       V6; the cluster's GDS and the top's M8, M9, V7 and V8 stay as
+       released.
+     - ``frozen`` (base layers, pins, M8, M9) and ``lvs`` of both ECO
+       configurations; ``make eco-layers``
+   * - E3
+     - The top has six spare flops on ``clk_lite``, all in the control
+       registers' group, 107 to 112 um from the logic that the clear path
+       joins; a long wire there could break the slew limit or hold.
+     - medium
+     - Three of them hold the clear path's port, hold and core-side bits.
+       The worst slew, on ``spare_lite_aoi22_0/A1``, is 298 ps of the
+       320 ps limit at SS.
+     - ``electrical`` and ``slack`` at every corner of both ECO
+       configurations; ``make check-spares-m1 check-spares-m1-revb``
+       (domains kept)
+   * - E4
+     - Setting the bit in the cycle after the drop would run through the
+       dispatcher's head-mask logic, the top's worst path, across the spine.
+     - high
+     - The drop is registered beside the dispatcher (group ``g1``) and
+       sets the bit one cycle later. The extra load on the head's logic
+       costs setup: revision A's worst path moves from +63.1 to +47.9 ps,
+       revision B's from +58.1 to +47.2 ps. Two spare buffers lengthen the
+       drop register's data input, which otherwise missed hold by 23.9 ps.
+     - ``slack`` at SS, TT and FF of both ECO configurations; flat timing
+       of both ECO revisions
+   * - E5
+     - A spare flop behind a clock gate would stop whenever that gate's
+       enable is low, and the new bit would miss drops.
+     - high
+     - Every spare flop hangs on an ungated leaf of ``clk``, or on the
+       divider's gate for ``clk_lite``; the taken ones keep that clock and
+       their place in the scan chains.
+     - ``make check-spares-m1 check-spares-m1-revb`` (clock traced to its
+       port); ``make scan-shift-top`` on both ECO netlists
+   * - E6
+     - A metal change could alter a port's timing or a handshake beyond the
+       new bit.
+     - high
+     - None needed: only ERROR and IRQ_STATUS reads and ``lite_irq``
+       differ, and only after a dropped operation.
+     - ``make eco-trace-compare`` on both revisions
+   * - E7
+     - The sign-off DRC deck draws a fifth of the top's windows, so the
+       ECO's changed windows may go unchecked by it.
+     - medium
+     - The router's own check of the ECO's routes reports no violation.
+       The windows with a change that the sign-off runs did not draw are
+       listed.
+     - ``make eco-layers`` with the sign-off runs' DRC windows
+       (runs/16-release-1.1.rst, DRC)

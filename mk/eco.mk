@@ -136,3 +136,16 @@ eco-layers: test-eco-layers
 	  --after $(BUILD)/kvpu_top_revb_m1/final/kvpu_top.def --json $(ECO_LAYERS_DIR)/b.json \
 	  $(if $(ECO_LAYERS_DRC_b),--drc $(ECO_LAYERS_DRC_b)) | tee $(ECO_LAYERS_DIR)/b.rpt || status=1; \
 	exit $$status
+
+# revision A's ECO: the changed nets' wires over the cells and macros of the
+# spine and the lower clusters, with the taken spares highlighted
+.PHONY: pictures-eco
+pictures-eco: eco-layers $(SPARES_M1_TAKEN)
+	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['nets']))" \
+	  $(ECO_LAYERS_DIR)/a.json > $(ECO_LAYERS_DIR)/a_nets.txt
+	LAYOUT_LEFS="$$($(kvpu_top_ORFS_FINAL) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$(BUILD)/kvpu_top_m1/final/kvpu_top.def LAYOUT_PICTURE=$(ECO_LAYERS_DIR)/eco_a.png \
+	ECO_NETS=$(ECO_LAYERS_DIR)/a_nets.txt ECO_SPARES=$(SPARES_M1_TAKEN) \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init flow/pictures/eco.tcl
+	klayout -b -rd source=$(ECO_LAYERS_DIR)/eco_a.png -rd target=doc/images/kvpu_top_eco_m1.png \
+	  -rd width=$(DOC_PICTURE_WIDTH) -r flow/scripts/scale_picture.py
