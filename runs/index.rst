@@ -292,3 +292,30 @@ runs/08-first-signoff.rst.
      -
      - 0 (sign-off DRC, 289 windows)
      - 69,460 cells and 312 spares; 352 added, 393 removed
+   * - 16-release-1.1, revision A
+     - top, revision A with the ECO
+     - make signoff, whole sign-off
+     - +47.9 (clusters by their views)
+     - 0
+     - +9.1 at FF
+     -
+     - 0 (sign-off DRC, 289 windows; router 0)
+     - 0 cells changed, 23 spares taken, 50 nets rerouted, drop 1.55%
+   * - 16-release-1.1, revision B
+     - top, revision B with the ECO
+     - make signoff, whole sign-off
+     - +47.2 (clusters by their views)
+     - 0
+     - +9.0 at FF
+     -
+     - 0 (sign-off DRC, 289 windows; router 0)
+     - 0 cells changed, 23 spares taken, 50 nets rerouted, drop 1.55%
+   * - 16-release-1.1, CI
+     - both levels, all revisions
+     - make ci with the ECO stages
+     -
+     -
+     -
+     -
+     -
+     - 24 steps passed in 1,562 s

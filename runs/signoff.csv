@@ -30,6 +30,22 @@ kvpu_top,setup_slack_ns,0.063074
 kvpu_top,synth_cells,43933
 kvpu_top,timed_endpoints,64599
 kvpu_top,wire_length_um,940754
+kvpu_top-m1,bench_bank_accesses_per_cycle,2.41
+kvpu_top-m1,bench_cycles,4117
+kvpu_top-m1,bench_macs_per_lane_cycle,1.97
+kvpu_top-m1,cell_area_um2,10881.3
+kvpu_top-m1,core_area_um2,54047.1
+kvpu_top-m1,die_area_um2,137365
+kvpu_top-m1,excepted_endpoints,16
+kvpu_top-m1,exceptions,7
+kvpu_top-m1,hold_slack_ns,0.009068
+kvpu_top-m1,max_delays_ns,10.847
+kvpu_top-m1,period_ns,0.847
+kvpu_top-m1,power_mw,354.166
+kvpu_top-m1,setup_slack_ns,0.047895
+kvpu_top-m1,synth_cells,43781
+kvpu_top-m1,timed_endpoints,64609
+kvpu_top-m1,wire_length_um,942057
 kvpu_top-revb,bench_bank_accesses_per_cycle,2.41
 kvpu_top-revb,bench_cycles,4117
 kvpu_top-revb,bench_macs_per_lane_cycle,1.97
@@ -47,3 +63,19 @@ kvpu_top-revb,setup_slack_ns,0.058139
 kvpu_top-revb,synth_cells,43933
 kvpu_top-revb,timed_endpoints,64599
 kvpu_top-revb,wire_length_um,926514
+kvpu_top-revb-m1,bench_bank_accesses_per_cycle,2.41
+kvpu_top-revb-m1,bench_cycles,4117
+kvpu_top-revb-m1,bench_macs_per_lane_cycle,1.97
+kvpu_top-revb-m1,cell_area_um2,10865.6
+kvpu_top-revb-m1,core_area_um2,54047.1
+kvpu_top-revb-m1,die_area_um2,137365
+kvpu_top-revb-m1,excepted_endpoints,16
+kvpu_top-revb-m1,exceptions,7
+kvpu_top-revb-m1,hold_slack_ns,0.009042
+kvpu_top-revb-m1,max_delays_ns,10.847
+kvpu_top-revb-m1,period_ns,0.847
+kvpu_top-revb-m1,power_mw,354.174
+kvpu_top-revb-m1,setup_slack_ns,0.047207
+kvpu_top-revb-m1,synth_cells,43781
+kvpu_top-revb-m1,timed_endpoints,64609
+kvpu_top-revb-m1,wire_length_um,927817
