@@ -25,6 +25,9 @@ revisions that differ in the side of the AXI4 port.
    * - `Integration notes <integration.html>`_
      - clock and reset hookup, AXI4 pin order of both revisions, bump
        array for the IR analysis, scan hookup and hand-off views
+   * - `Release notes <release_notes.html>`_
+     - what each release delivers, its sign-off call and verdicts, and its
+       figures against the targets
    * - `Plan review <design_review.html>`_
      - the plan's review, with each failing case, its fix and the run that
        covers it

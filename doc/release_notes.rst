@@ -1,0 +1,429 @@
+Release notes
+=============
+
+Kalimba-VPU is released as the routed layouts of the hardened cluster and
+of both revisions of the top, built from the frozen RTL (commit 28c50e9)
+and judged by the machine's sign-off command. A release is made by one
+``make signoff`` call from a clean checkout with an empty build folder. The
+record of each call is in runs/, and every figure below names the call that
+made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Content
+     - Call
+     - Record
+   * - 1.1
+     - ERROR bit 5 as a metal-only ECO of both revisions
+     - ``make signoff`` at commit b26f8b4
+     - runs/16-release-1.1.rst
+   * - 1.0.1
+     - spare cells at both levels, the router's noise cures on at the top,
+       the reset pins at the east edge, shift SDCs clocked in full
+     - ``make signoff`` at commit dd76fb4
+     - runs/13-release-1.0.1.rst
+   * - 1.0
+     - both floorplan revisions
+     - ``make signoff`` at commit a3205cb, revision B again at commit
+       31d3bf7
+     - runs/12-release.rst, runs/11-revision-b.rst
+
+Building and checking a release
+-------------------------------
+
+``make signoff`` rebuilds the cluster, the top, revision B and both ECO
+revisions from the checkout to GDS, runs the sign-off command on
+``kvpu_cluster``, ``kvpu_top``, ``kvpu_top-revb``, ``kvpu_top-m1`` and
+``kvpu_top-revb-m1`` in that order, one whole run at a time, and then the
+project's own checks on the signed-off netlists. The own checks are listed
+below.
+
+* Flat timing across the levels at SS, TT and FF in both modes with the
+  insertion caps, for every top (``make flat-timing``).
+* The scan shift through every chain and the four-state reset run.
+* The port traces of revision B against A (``make trace-compare``) and of
+  each ECO against its release (``make eco-trace-compare``).
+* The changed layers of each ECO with the DRC windows that were drawn
+  (``make eco-layers``).
+* The spare-cell check of each layout.
+* The patched testbench on each ECO netlist (``make eco-m1-gatesim
+  eco-m1-gatesim-revb``).
+* Revision B's floorplan, cluster-instance and pin-order checks.
+* The drop of both levels added per rail (``make drop-sum``).
+
+The call passes only when every configuration that it runs gives SIGNOFF
+PASS and every own check passes. ``SIGNOFF_LEVELS`` names the
+configurations to sign off (all five by default, about seven hours). The
+cluster is always among them, and the layouts that they read are built in
+any case. The sign-off command runs at ``SIGNOFF_CORES`` (8 by default). A
+top's run then held up to 37.8 GB of this 47 GB machine with other work
+beside it (runs/13-release-1.0.1.rst). The call logs memory and load every
+15 s in build/signoff-run/resources.log. ``SIGNOFF_RECORD=1`` writes the
+figures to runs/signoff.csv in place of comparing them. ``make handoff``
+then writes the hand-off views of all four top revisions (Integration
+notes, Hand-off views).
+
+``make ci`` runs the sign-off command's lock, design, bench, coverage and
+mutant checks at both levels, the check that the generated cases are
+current, both levels at full size from synthesis through detailed routing
+to GDS and hand-off views, and the routed levels' gate. The gate fails on
+unmatched constraints, unconstrained endpoints, illegal placement,
+unconnected supplies, unrouted nets, router violations and negative slack,
+unless signoff/pending lists the item. It then runs the revision B ECO with
+its own checks, early sign-off on each placed DEF, the floorplan, SLVT and
+spare-cell checks on the placed and routed layouts, the gate-level scan
+shift and reset runs, and the equivalence proof of the hand-off netlists of
+both levels and of revision B. For release 1.1 it also applies the ERROR
+bit 5 patch and runs its testbench, its broken copies and its synthesis,
+builds the metal-only ECO of both revisions, and runs their spare check,
+the patched testbench's drop and lite tests at gate level, the
+changed-layer check, the port-trace comparison and the sign-off command's
+frozen, equiv and structure checks. Steps that only read a finished level
+run in the background beside the next level's flow.
+
+Other targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make bench``, ``make bench-4state``
+     - the testbench in Verilator, and the same in the four-state simulator
+   * - ``make model``
+     - the Murphi models, outside CI
+   * - ``make handoff-cluster``, then ``make handoff-top``
+     - each level to ``build/<level>/final``
+   * - ``make pictures-final-cluster pictures-final-top
+       pictures-floorplan-top doc-pictures``
+     - the layout pictures
+   * - ``python3 scripts/instance_table.py``
+     - instance counts by level and stage
+   * - ``scripts/drc_windows.py``
+     - the windows that the sign-off DRC runs covered
+   * - ``make eco-src eco-bench eco-synth``
+     - the ERROR bit 5 patch (eco/) applied to a copy of the sources, its
+       testbench run and its reference netlist synthesized
+   * - ``make eco-m1 eco-m1-revb``
+     - the metal-only ECO of each revision, built from its routed top
+
+Release 1.1
+-----------
+
+Release 1.1 adds ERROR bit 5, which is set two cycles after the dispatcher
+drops an operation that names no enabled cluster, as a metal-only ECO on
+release 1.0.1's routed top of each revision. The change is a patch on a
+copy of the released sources (``eco/error_drop.patch``, covering the RTL,
+the reference model, the testbench and the specification), so that make
+still rebuilds release 1.0.1 as it was. The ECO rewires 23 of the top's 312
+spare cells and adds, removes, moves or resizes no cell. It changes M1 to
+M7 and V1 to V6, and leaves the base layers, the supply grid on M8 and M9,
+every pin, the clock tree and the clusters as released.
+
+Both ECO revisions were built and signed off in one ``make signoff`` call
+from a clean checkout of commit b26f8b4 with an empty build folder
+(runs/16-release-1.1.rst). The call rebuilt the cluster, the top and
+revision B from the frozen RTL, signed off the cluster again, built both
+ECOs and signed them off, then ran the project's own checks. It named its
+levels (``SIGNOFF_LEVELS``), so it did not run the sign-off command on
+``kvpu_top`` and ``kvpu_top-revb`` again. Their layouts, which the ECOs
+start from, came out identical to release 1.0.1's signed-off DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict of the sign-off command
+   * - ``kvpu_cluster``
+     - **SIGNOFF PASS**, 28 checks passed (this call)
+   * - ``kvpu_top``, revision A
+     - **SIGNOFF PASS**, 29 checks passed (release 1.0.1's call, same DEF)
+   * - ``kvpu_top-revb``, revision B
+     - **SIGNOFF PASS**, 30 checks passed (release 1.0.1's call, same DEF)
+   * - ``kvpu_top-m1``, revision A with the ECO
+     - **SIGNOFF PASS**, 30 checks passed (this call)
+   * - ``kvpu_top-revb-m1``, revision B with the ECO
+     - **SIGNOFF PASS**, 30 checks passed (this call)
+
+Every figure of the next table comes from that call and the checks run
+after it on its layouts (runs/16-release-1.1.rst). The figures of release
+1.0.1 beside them come from its own call (runs/13-release-1.0.1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A with the ECO
+     - Revision B with the ECO
+   * - metal only: no cell added, removed, moved or resized; base layers,
+       clock tree, pins, outline, M8 and M9 kept
+     - 0 cells changed, 50 nets rerouted, 23 spares taken; frozen check 8
+       of 8; layers M1 to M7 and V1 to V6 changed
+     - the same: 0 cells changed, 50 nets rerouted, 23 spares taken;
+       frozen check 8 of 8
+   * - setup at SS, hold at FF (sign-off, clusters by their views)
+     - +47.9 ps (release 1.0.1: +63.1), +9.1 ps
+     - +47.2 ps (release 1.0.1: +58.1), +9.0 ps
+   * - flat timing across the levels, setup at SS and hold at FF
+     - +25.9 ps, +7.1 ps, as in release 1.0.1
+     - +7.4 ps, +7.0 ps, as in release 1.0.1
+   * - insertion at SS: 380 ps inside a cluster, 650 ps from ``clk`` to any
+       register, 450 ps to ``clk_lite`` registers (flat timing)
+     - 248.0, 481.1 and 372.7 ps
+     - the same
+   * - equivalence to the patched RTL, DRC, LVS
+     - equivalent; 289 windows clean (23 of the 39 with a change); LVS clean
+     - equivalent; 289 windows clean (23 of the 40 with a change); LVS clean
+   * - drop per rail, power
+     - top 1.55% / 1.48%, sum 2.22% / 2.10%; 354.17 mW
+     - top 1.55% / 1.48%, sum 2.22% / 2.10%; 354.17 mW
+   * - port traces against release 1.0.1
+     - differ only in ERROR bit 5, IRQ_STATUS bit 1 and ``lite_irq``, after
+       dropped operations
+     - the same
+   * - free spares (Design plan, Spare cells)
+     - 289 in 18 groups, within 58.0 um; 34 flops on ``clk``, 3 on
+       ``clk_lite``
+     - the same
+
+.. image:: images/kvpu_top_eco_m1.png
+   :width: 560
+   :alt: revision A's ECO: the changed nets over the spine and the lower clusters
+
+The picture shows the 50 nets whose wiring revision A's ECO changed, over
+the spine's cells and banks (top) and ``u_cluster2`` and ``u_cluster3``
+(bottom), from the ECO's DEF (``make pictures-eco``, the layout of commit
+b26f8b4). The long wires along the spine join the control registers' group
+at the west end with groups ``g1`` and ``g2`` beside the dispatcher and the
+read multiplexer. The wire in the channel between the lower clusters rises
+from the ``lite_wdata[5]`` pin at the south edge, and the one that leaves
+the picture's top edge reaches the buffer of the dispatcher's group.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 delivers both floorplan revisions with spare cells for
+metal-only changes at both levels, the router's noise cures on at the top,
+the reset pins at the spine's east edge, and shift SDCs that an
+OpenSTA-based timer clocks in full. Revision B is made from revision A by
+an ECO that moves the AXI4 system port to the west edge and tightens its
+budgets. Every figure of this section comes from one ``make signoff`` call
+from a clean checkout of commit dd76fb4, which rebuilt the cluster, the top
+and revision B from the frozen RTL to GDS, ran the sign-off command on
+each, one whole run at a time, and then the project's own checks
+(runs/13-release-1.0.1.rst). Later commits change documents, records, the
+order of CI's steps and the stamps' temporary files, and add the work
+toward release 1.1. None of them changes what the release's build makes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict of the sign-off command
+   * - ``kvpu_cluster``
+     - **SIGNOFF PASS**, 28 checks passed
+   * - ``kvpu_top``, revision A
+     - **SIGNOFF PASS**, 29 checks passed
+   * - ``kvpu_top-revb``, revision B
+     - **SIGNOFF PASS**, 30 checks passed
+
+Every own check of that call passed on both revisions. They were the
+floorplan, outline, utilization, channel, SLVT and spare-cell checks, flat
+timing at SS, TT and FF in both modes with the insertion caps, the scan
+shift through every chain, the four-state reset run, revision B's
+cluster-instance, pin-order and port-trace checks and its proof against the
+RTL, and the drop of both levels added per rail. ``make handoff`` then
+wrote the views of both revisions, and all six hand-off SDCs passed their
+check with no waiver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A
+     - Revision B
+   * - clk 847 ps at SS with 5% OCV and 25.5 ps uncertainty (setup)
+     - cluster +16.0 ps; top +63.1 ps; flat +25.9 ps
+     - top +58.1 ps (``axi_rready`` at 52%); flat +7.4 ps
+   * - hold with 8 ps uncertainty, at SS, TT and FF
+     - cluster +8.8 ps at FF; top +9.1 ps at FF; flat +7.1 ps at FF
+     - top +9.0 ps at FF; flat +7.0 ps at FF
+   * - insertion at every corner: 380 ps inside a cluster, 650 ps from
+       ``clk`` to any register, 450 ps to ``clk_lite`` registers
+     - SS: 248.0 ps, 481.1 ps and 372.6 ps; TT: 187.0, 361.2 and 280.2 ps;
+       FF: 152.3, 294.4 and 228.4 ps (flat timing)
+     - as revision A (flat timing: 248.0, 481.1 and 372.6 ps at SS)
+   * - AXI4 port budgets: 40% (revision A), 52% (revision B); operation
+       link 40%, inputs 50% in revision B; AXI4-Lite 45%
+     - met: every port path passed the sign-off slack check
+     - met at 52% and 50%
+   * - static drop 3% per rail: 1.0% cluster, 2.0% top
+     - cluster 0.66% / 0.62%; top 1.55% / 1.48% (VDD / VSS); sum 2.22% /
+       2.10%
+     - top 1.55% / 1.48%; sum 2.22% / 2.10%
+   * - SLVT at most 28% of cells
+     - cluster 6.0%, top 6.9%
+     - top 6.6%
+   * - DRC and LVS (ASAP7: no class beyond a stock block's)
+     - clean on every window that ran (runs/13-release-1.0.1.rst, DRC
+       coverage); LVS clean
+     - clean on every window that ran; LVS clean
+   * - ECO: at most 4,000 top cells added or moved, clock tree frozen, no
+       cluster touched, netlist equal to the frozen RTL, latencies kept
+     -
+     - 352 cells added, 0 moved, 393 removed, 0 resized; clock tree,
+       ports, logic, outline and all other pins unchanged (frozen check);
+       clusters unchanged; equivalent to the RTL; port traces equal to
+       revision A's
+   * - spare cells for metal-only changes (Design plan, Spare cells)
+     - cluster 153 in 9 groups, within 52.4 um of every row point; top 312
+       in 18 groups (6 flops on ``clk_lite``), within 58.0 um
+     - as revision A (``make check-spares-revb``)
+   * - power of the sustained workload, typical corner
+     - cluster 63.2 mW; subsystem 354.2 mW
+     - subsystem 354.2 mW
+   * - 16-bit MACs per lane per cycle at least 1.9
+     - 1.970 (``+test=workload``)
+     - the same netlist function, proved equal
+   * - cluster about 75,000 cells (LANES 4 to 8)
+     - 65,708 synthesized at LANES = 5, 72,492 routed and 153 spares
+     - the same clusters
+   * - top about 30,000 own cells
+     - 43,933 synthesized, 69,501 routed and 312 spares
+     - 69,460 routed and 312 spares
+   * - about 330,000 instances and 40 SRAM macros
+     - 359,469 standard cells (4 x 72,492 + 69,501; spares, taps, fill and
+       macros apart) and 40 macros
+     - 359,428
+   * - cluster outline 1.6:1 at 62% starting utilization; channels at most
+       10 um; outline within the frozen limits
+     - 180.02 x 112.55 um (20,261 um2); top 370.01 x 371.25 um
+       (137,365 um2); channels 9.97 um
+     - the same outline
+   * - testbench, coverage, mutants
+     - 11 top runs and 2 cluster runs pass; lines and branches 100% / 100%
+       (cluster), 99.9% / 99.7% (top); mutants 100% at both levels
+     - the same bench: 99.9% / 99.7% (top), mutants 100%
+
+Release 1.0
+-----------
+
+Release 1.0 delivers both floorplan revisions: revision A, and revision B,
+made from it by an ECO that moves the AXI4 system port to the west edge and
+tightens its budgets. Revision A's figures come from one ``make signoff``
+run from a clean checkout of commit a3205cb (runs/12-release.rst), which
+rebuilt the cluster, the top and revision B from the frozen RTL to GDS, ran
+the sign-off command on each, one whole run at a time, and then the
+project's own checks. In that run revision B's sign-off failed on two AXI4
+ports left without a buffer, and the script misread the two passes as
+failures. Both are mended in commit 31d3bf7, at which revision B was made
+again in the same checkout and signed off with its own checks
+(runs/11-revision-b.rst). The design was first signed off at both levels of
+revision A in this run. The routed layout of that release, whose M7 to M9
+grid covers the whole die, is shown in images/kvpu_top_routed.png, before
+the spares and the noise cures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict of the sign-off command
+   * - ``kvpu_cluster``
+     - **SIGNOFF PASS**, 28 checks passed
+   * - ``kvpu_top``, revision A
+     - **SIGNOFF PASS**, 29 checks passed
+   * - ``kvpu_top-revb``, revision B
+     - **SIGNOFF PASS**, 30 checks passed (at 31d3bf7)
+
+Every own check of ``make signoff`` passed on revision A in that run. They
+were the floorplan, outline, utilization, channel and SLVT checks, flat
+timing at SS, TT and FF in both modes with the insertion caps, the scan
+shift through every chain, the four-state reset run and the drop of both
+levels added per rail. Revision B's own checks at 31d3bf7 (floorplan, SLVT,
+cluster instances, pin order, flat timing, scan shift, reset, port traces
+and drop sum) are in runs/11-revision-b.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A
+     - Revision B
+   * - clk 847 ps at SS with 5% OCV and 25.5 ps uncertainty (setup)
+     - cluster +21.9 ps; top +67.5 ps; flat +21.9 ps (inside
+       ``u_cluster2``, the cluster's own worst path)
+     - top +67.5 ps; flat +21.9 ps
+   * - hold with 8 ps uncertainty, at SS, TT and FF
+     - cluster +9.4 ps at FF; top +8.5 ps at FF; flat +7.5 ps at FF
+     - top +8.5 ps at FF; flat +7.5 ps at FF
+   * - insertion at every corner: 380 ps inside a cluster, 650 ps from
+       ``clk`` to any register, 450 ps to ``clk_lite`` registers
+     - SS: 251.6 ps, 501.1 ps and 382.3 ps; TT: 190.9, 376.9 and 284.9 ps;
+       FF: 156.5, 306.9 and 230.1 ps (flat timing)
+     - as revision A (flat timing: 251.6, 501.1 and 382.3 ps at SS)
+   * - AXI4 port budgets: 40% (revision A), 52% (revision B)
+     - met, slack +184.3 ps in and +230.2 ps out at 40%; link +200.4 ps
+       in, +167.4 ps out
+     - met, slack +80.7 ps in and +113.6 ps out at 52%
+   * - operation link: 40%, inputs 50% in revision B; AXI4-Lite 45%
+     - met
+     - met, link inputs +115.4 ps at 50%, outputs +167.8 ps at 40%
+   * - static drop 3% per rail: 1.0% cluster, 2.0% top
+     - cluster 0.64% / 0.60%; top 1.54% / 1.47% (VDD / VSS); sum 2.19% /
+       2.08%
+     - top 1.54% / 1.47%; sum 2.19% / 2.08%
+   * - SLVT at most 28% of cells
+     - cluster 5.9%, top 3.9%
+     - top 3.7%
+   * - DRC and LVS (ASAP7: no class beyond a stock block's)
+     - clean; the deck ran on 46 of the cluster's 228 windows and 289 of
+       the top's 1,444 in these runs; 199 of the cluster's windows in 13
+       runs in all
+     - clean on 289 of 1,444 windows; LVS clean
+   * - ECO: at most 4,000 top cells added or moved, clock tree frozen, no
+       cluster touched, netlist equal to the frozen RTL, latencies kept
+     -
+     - 421 cells added, 0 moved, 393 removed, 0 resized; clock tree,
+       ports, logic, outline and all other pins unchanged (frozen check);
+       clusters unchanged; equivalent to the RTL; port traces equal to
+       revision A's
+   * - power of the sustained workload, typical corner
+     - cluster 62.7 mW; subsystem 351.8 mW
+     - subsystem 351.8 mW
+   * - 16-bit MACs per lane per cycle at least 1.9
+     - 1.970 (``+test=workload``)
+     - the same netlist function, proved equal
+   * - cluster about 75,000 cells (LANES 4 to 8)
+     - 65,708 synthesized at LANES = 5, 72,385 routed
+     - the same clusters
+   * - top about 30,000 own cells
+     - 43,933 synthesized, 57,300 routed
+     - 57,342 routed
+   * - about 330,000 instances and 40 SRAM macros
+     - 346,840 standard cells (4 x 72,385 + 57,300; taps, fill and macros
+       apart) and 40 macros
+     - 346,882
+   * - cluster outline 1.6:1 at 62% starting utilization; channels at most
+       10 um; outline within the frozen limits
+     - 180.02 x 112.55 um (20,261 um2), 69.6% routed; top 370.01 x 371.25
+       um (137,365 um2); channels 9.97 um
+     - the same outline
+   * - testbench, coverage, mutants
+     - 11 top runs and 2 cluster runs pass; lines and branches 100% / 100%
+       (cluster), 99.9% / 99.7% (top); mutants 100% at both levels
+     - the same bench: 99.9% / 99.7% (top), mutants 100%
+
+The release left the following open, and release 1.0.1 closed the last
+item with one call:
+
+* The cluster's deck covered 199 of its 228 windows in 13 runs and the
+  top's 289 of 1,444 in the release run. The rest, mostly over the
+  cluster's SRAM banks and across the top, was not checked by the deck
+  (runs/12-release.rst, DRC coverage).
+* The top's own cells (57,300) stood above the plan's 30,000 and within
+  the locked 60,000, and the subsystem's 346,840 cells were 5.1% over the
+  specification's about 330,000.
+* The make signoff run of revision A (a3205cb) and the ECO and sign-off of
+  revision B (31d3bf7) were two calls in one checkout, not one.
