@@ -222,7 +222,8 @@ were fixed for release 1.0.1.
      - high
      - Cures on at both levels; the reset pins moved to the spine's edge,
        where the router's estimate no longer finds them at risk.
-     - The router's reports of the top's flow (RSZ-9971 gone), in
+     - The router's reports of the top's flow, where the coupling estimate
+       no longer finds the reset nets at risk, in
        runs/13-release-1.0.1.rst, Noise cures
    * - R3
      - The cluster's hand-off shift SDC leaves 7,506 registers, and the

@@ -56,25 +56,25 @@ Noise cures
 Release 1.0 turned the router's noise cures off at the top. The cures are
 one switch, which cannot be limited to the reset nets and the inputs of
 the clusters and macros, so they are on again for every class. With the
-cures on and the reset pins still at the south edge, the router reported::
-
-   [WARNING RSZ-9971] Switching neighbours could flip 2 net(s) ahead of set or reset pins: rst_lite_n may move by 0.73 of the supply. Stronger drivers, buffers or space for the wires cure it.
-   [WARNING RSZ-9971] Switching neighbours could flip 2 net(s) ahead of set or reset pins: rst_n may move by 0.66 of the supply. ...
+cures on and the reset pins still at the south edge, the router's coupling
+estimate found both reset nets at risk of a glitch. Switching neighbours
+could move ``rst_lite_n`` by 0.73 of the supply and ``rst_n`` by 0.66 (the
+router's lines are in tools/logs/release-1.0.1-coupling.txt).
 
 Both reset wires ran from the south edge over ``u_cluster2`` and
 ``u_cluster3`` on M7, where no buffer can stand. A non-default rule of
 twice the width and spacing on the reset nets did not help: the detailed
-router wrote those wires at the least width and without the rule's spacing
-(DRT-9973), and the estimate still read 0.63 of the supply. The reset pins
-now stand at the east edge with the operation link, and the warning is
-gone from every step of the release's flow. The router still lists pins
-among the blocks whose edges its estimate finds slowed by neighbours::
+router wrote those wires at the least width and without the rule's
+spacing, and the estimate still read 0.63 of the supply. The reset pins
+now stand at the east edge with the operation link, and no step of the
+release's flow finds the reset nets at risk any more. The router still
+lists 223 pins among the blocks whose edges its estimate finds slowed by
+neighbours past 71.263 ps, the worst ``lite_rdata[11]`` at 176.464 ps
+(tools/logs/release-1.0.1-slowed-edges.txt).
 
-   [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263. 223 pin(s) have such: lite_rdata[11] has 176.464. A stronger driver or a buffer cures it.
-
-These are edges slowed past 71 ps, not glitches, and the message names only
-its worst pin, an AXI4-Lite read-data wire over a cluster. The router does
-not list the other pins, so which of them are cluster inputs is not known.
+These are slowed edges, not glitches, and the router names only the worst
+pin, an AXI4-Lite read-data wire over a cluster. It does not list the
+other pins, so which of them are cluster inputs is not known.
 The sign-off command analyzes neither crosstalk nor glitches, and the
 slack of these paths does not include the effect.
 
@@ -86,7 +86,7 @@ slack of these paths does not include the effect.
      - Reset pins
      - Routed cells
      - Setup at SS, flow's final report
-     - RSZ-9971
+     - Reset nets at risk of a glitch
    * - Release 1.0 (commit 709ed93, runs/10-top-drop-and-buffers.rst)
      - off
      - south edge

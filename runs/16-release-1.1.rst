@@ -51,10 +51,11 @@ two are flops on ``clk`` in group ``g1`` (the drop register and ERROR bit
      - 39 of 1,444
      - 40 of 1,444
 
-The stage's log, on revision B::
+On revision B the stage's own summary line reads as below, and the
+router's rule check after the ECO route reported 0 violations (the
+router's line is in tools/logs/release-1.1-eco-route.txt)::
 
    eco: 65 spare pins and 2 logic pins moved, 47 nets changed
-   [INFO DRT-0199]   Number of violations = 0.
 
 Layers changed
 --------------

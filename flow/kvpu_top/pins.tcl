@@ -141,7 +141,7 @@ spread_pins $axi top M7 1.0 [expr {min($cluster_w, 1.0 + $axi_span)}]
 # operation link on the east edge within the spine, since the clusters block
 # M1 to M6 above and below it. The resets follow it there: from the south
 # edge their wires crossed a cluster on M7, where no buffer can stand, and
-# the router's coupling estimate found them at risk of a glitch (RSZ-9971).
+# the router's coupling estimate found them at risk of a glitch.
 # At the spine's edge their first buffers stand beside the pins.
 set op [concat [port_names {op_*}] [port_names {rst_n rst_lite_n}]]
 spread_pins $op right M6 [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]
