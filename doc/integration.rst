@@ -13,9 +13,11 @@ Design plan.
 Clock and reset
 ---------------
 
-``clk`` comes from the SoC's clock tree. The subsystem's own insertion from
-the ``clk`` pin to any register is at most 650 ps, and the timing views give
-the measured latency for balancing with the ISP. ``clk_lite`` is made inside
+``clk`` comes from the SoC's clock tree and enters at the south edge on M7,
+among the AXI4-Lite and scan pins, which are centred on the channel between
+``u_cluster2`` and ``u_cluster3``. The subsystem's own insertion from the
+``clk`` pin to any register is at most 650 ps, and the timing views give the
+measured latency for balancing with the ISP. ``clk_lite`` is made inside
 the subsystem and is never seen at a port.
 
 ``rst_n`` and ``rst_lite_n`` are active low. The SoC may assert either of
