@@ -25,9 +25,10 @@ equiv-cluster: $(BUILD)/kvpu_cluster/eqcheck/passed
 equiv-top: $(BUILD)/kvpu_top/eqcheck/passed
 
 define eqcheck_level
+EQCHECK_JOB_$(1) ?= tools/eqcheck/$(1).yaml
 $(BUILD)/$(1)/eqcheck/inputs.sha256: eqcheck-inputs $(EQCHECK_NETLIST_$(1))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(EQCHECK_NETLIST_$(1)) $$(SYNTH_FILES_$(1)) tools/eqcheck/$(1).yaml tools/eqcheck/remove_ports.py; \
+	@{ sha256sum $(EQCHECK_NETLIST_$(1)) $$(SYNTH_FILES_$(1)) $$(EQCHECK_JOB_$(1)) tools/eqcheck/remove_ports.py; \
 	   gatesyn --version; eqcheck --version; \
 	   echo "scan $(EQCHECK_SCAN_$(1)) blackboxes $$(SYNTH_BLACKBOXES_$(1))"; \
 	   echo "files $$(SYNTH_FILES_$(1))"; echo "liberty $$(SYNTH_LIBS)"; } > $$@.$$$$$$$$; \
@@ -38,16 +39,16 @@ $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/eqcheck/inputs.sha256
 	$$(eval work := $$(EQCHECK_ROOT)/$(1)/eqcheck)
 	rm -rf $$(work)/in $$(work)/job.yaml $$(work)/report.json $$(work)/eqcheck.log $$(work)/run.log
 	mkdir -p $$(work)/in
-	gatesyn ref --top $(1) $$(addprefix --lib ,$$(SYNTH_LIBS)) \
+	gatesyn ref --top $$(SYNTH_TOP_$(1)) $$(addprefix --lib ,$$(SYNTH_LIBS)) \
 	  $$(if $$(filter-out -,$$(SYNTH_BLACKBOXES_$(1))),--blackbox $$(SYNTH_BLACKBOXES_$(1))) \
 	  $(if $(filter 1,$(EQCHECK_SCAN_$(1))),--remove-port scan_out) \
 	  -o $$(work)/in/ref.v --findings $$(work)/in/ref.findings $$(SYNTH_FILES_$(1)) > $$(work)/ref.log 2>&1 \
 	  || { tail -n 20 $$(work)/ref.log; exit 1; }
 	$(if $(filter 1,$(EQCHECK_SCAN_$(1))),\
-	  python3 tools/eqcheck/remove_ports.py $(EQCHECK_JOIN_$(1)) $(EQCHECK_NETLIST_$(1)) $$(work)/in/net.v $(1) scan_out,\
+	  python3 tools/eqcheck/remove_ports.py $(EQCHECK_JOIN_$(1)) $(EQCHECK_NETLIST_$(1)) $$(work)/in/net.v $$(SYNTH_TOP_$(1)) scan_out,\
 	  cp $(EQCHECK_NETLIST_$(1)) $$(work)/in/net.v)
 	if [ -d $(BUILD)/$(1)/synth/stages ]; then cp -r $(BUILD)/$(1)/synth/stages $$(work)/in/stages; fi
-	{ cat tools/eqcheck/$(1).yaml; \
+	{ cat $$(EQCHECK_JOB_$(1)); \
 	  echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \

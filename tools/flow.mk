@@ -31,7 +31,8 @@ $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(1)/base
 $(1)_STAMPS = $$($(1)_WORK)/stamps
 $(1)_CONFIG = $$(KVPU_ROOT)/flow/$(1)/config.mk
 $(1)_NETLIST ?= $$(BUILD)/$(1)/synth/synth.v
-$(1)_SDC ?= $$(firstword $$(wildcard $$(KVPU_ROOT)/constraints/$(1)_flow.sdc) $$(KVPU_ROOT)/constraints/$(1)_func.sdc)
+$(1)_CONSTRAINTS ?= $(1)
+$(1)_SDC ?= $$(firstword $$(wildcard $$(KVPU_ROOT)/constraints/$$($(1)_CONSTRAINTS)_flow.sdc) $$(KVPU_ROOT)/constraints/$$($(1)_CONSTRAINTS)_func.sdc)
 $(1)_LAYOUT_FILES = $$(filter-out %/save_picture.tcl %/write_abstract.tcl %/write_def.tcl %/write_routed_view.tcl, \
   $$(sort $$(wildcard $$(KVPU_ROOT)/flow/scripts/*.tcl $$(KVPU_ROOT)/flow/scripts/*.py \
   $$(KVPU_ROOT)/flow/$(1)/*.tcl))) $$($(1)_CONFIG)
@@ -216,7 +217,7 @@ $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.hash $$($(1)_STAMPS)/route.don
 	  | sed -E 's/^([A-Z_]+): (.*)/export \1="\2"/' > $$($(1)_WORK)/logs/eco/settings.sh
 	for mode in func shift; do \
 	  . $$($(1)_WORK)/logs/eco/settings.sh && ECO_DB_IN=$$($(1)_RESULTS)/6_1_fill.odb \
-	  ECO_DB_OUT=$$($(1)_RESULTS)/6_1_eco.odb ECO_SDC=$$(KVPU_ROOT)/constraints/$(1)_$$$$mode.sdc \
+	  ECO_DB_OUT=$$($(1)_RESULTS)/6_1_eco.odb ECO_SDC=$$(KVPU_ROOT)/constraints/$$($(1)_CONSTRAINTS)_$$$$mode.sdc \
 	  ECO_SPEF=$$($(1)_RESULTS)/6_1_fill.spef ECO_DRC_REPORT=$$($(1)_REPORTS)/6_eco_drc_$$$$mode.rpt \
 	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/eco/hold.tcl \
 	  2>&1 | tee $$($(1)_WORK)/logs/eco/hold_$$$$mode.log || exit 1; \

@@ -17,7 +17,7 @@ flow-gate-$(2): $$($(1)_STAMPS)/handoff.done
 	  for mode in func shift; do \
 	    report=$$(GATE_DIR)/$(1)_$$$${corner}_$$$$mode.rpt; \
 	    rm -f $$$$report; \
-	    GATE_LIBS="$$$$libs" GATE_DB=$$($(1)_RESULTS)/6_final.odb GATE_SDC=$$(KVPU_ROOT)/constraints/$(1)_$$$$mode.sdc \
+	    GATE_LIBS="$$$$libs" GATE_DB=$$($(1)_RESULTS)/6_final.odb GATE_SDC=$$(KVPU_ROOT)/constraints/$$($(1)_CONSTRAINTS)_$$$$mode.sdc \
 	    GATE_SPEF=$$($(1)_FINAL)/$(1).spef GATE_REPORT=$$$$report \
 	      $$(GATE_RUN) > $$(GATE_DIR)/$(1)_$$$${corner}_$$$$mode.log 2>&1 || status=1; \
 	  done; \

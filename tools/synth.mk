@@ -21,6 +21,8 @@ SYNTH_SDC_kvpu_cluster ?= constraints/kvpu_cluster_func.sdc
 SYNTH_SDC_kvpu_top ?= constraints/kvpu_top_func.sdc
 SYNTH_BLACKBOXES_kvpu_cluster := -
 SYNTH_BLACKBOXES_kvpu_top := kvpu_cluster
+SYNTH_TOP_kvpu_cluster := kvpu_cluster
+SYNTH_TOP_kvpu_top := kvpu_top
 
 .PHONY: synth-cluster synth-top synth-inputs
 
@@ -32,17 +34,18 @@ $(BUILD)/$(1)/synth/inputs.sha256: synth-inputs
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(SYNTH_FILES_$(1)) tools/synth.tcl $$(SYNTH_SDC_$(1)) /opt/signoff/sdc.tcl; \
 	   gatesyn --version; \
-	   echo "top $(1) threads $(SYNTH_THREADS) blackboxes $(SYNTH_BLACKBOXES_$(1))"; \
+	   echo "grade $$$${KVPU_GRADE:-release}"; \
+	   echo "top $$(SYNTH_TOP_$(1)) threads $(SYNTH_THREADS) blackboxes $(SYNTH_BLACKBOXES_$(1))"; \
 	   echo "files $$(SYNTH_FILES_$(1))"; echo "liberty $(SYNTH_LIBS)"; } > $$@.$$$$$$$$; \
 	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
 $(BUILD)/$(1)/synth/synth.v: export SYNTH_LIBERTY = $(SYNTH_LIBS)
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha256
 	rm -rf $$(@D)/stages $$@ $$(@D)/counts.txt
-	gatesyn tools/synth.tcl $(1) $$(@D) $$(SYNTH_SDC_$(1)) $(SYNTH_THREADS) \
+	gatesyn tools/synth.tcl $$(SYNTH_TOP_$(1)) $$(@D) $$(SYNTH_SDC_$(1)) $(SYNTH_THREADS) \
 	  $(SYNTH_BLACKBOXES_$(1)) $$(SYNTH_FILES_$(1)) > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $$(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $$(@D)/synth.log
 	@cat $$(@D)/counts.txt
 endef
-$(foreach level,kvpu_cluster kvpu_top,$(eval $(call synth_level,$(level))))
+$(foreach level,kvpu_cluster kvpu_top $(GRADE_LEVELS),$(eval $(call synth_level,$(level))))
