@@ -1,9 +1,14 @@
 source /opt/signoff/sdc.tcl
 
+# speed grade
+# KVPU_GRADE names the grade whose clk period applies, the release's when it is unset. The
+# setup uncertainty is 3% of the period, rounded up to 0.1 ps.
+set grade [expr {[info exists ::env(KVPU_GRADE)] ? $::env(KVPU_GRADE) : "release"}]
+set period [dict get {release 847 g1250 800} $grade]
+
 # clock
-set period 847
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 25.5 [get_clocks clk]
+set_clock_uncertainty -setup [expr {(3 * $period + 9) / 10 / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # on-chip variation

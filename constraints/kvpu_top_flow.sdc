@@ -1,9 +1,14 @@
 source /opt/signoff/sdc.tcl
 
+# speed grade
+# KVPU_GRADE names the grade whose clk period applies, the release's when it is unset. The
+# setup uncertainty is 3% of the period, rounded up to 0.1 ps.
+set grade [expr {[info exists ::env(KVPU_GRADE)] ? $::env(KVPU_GRADE) : "release"}]
+set period [dict get {release 847 g1250 800} $grade]
+
 # clk
-set period 847
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 25.5 [get_clocks clk]
+set_clock_uncertainty -setup [expr {(3 * $period + 9) / 10 / 10.0}] [get_clocks clk]
 
 # clk_lite
 # the divider's clock gate opens on every second cycle of clk, so its output rises on every second
@@ -11,7 +16,7 @@ set_clock_uncertainty -setup 25.5 [get_clocks clk]
 # made on the gate's output pin because that pin is where the divided clock first exists.
 set divider_gate [get_pins -hierarchical -filter "full_name =~ *clock_div*GCLK" *GCLK]
 create_generated_clock -name clk_lite -source [get_ports clk] -edges {1 2 5} $divider_gate
-set_clock_uncertainty -setup 50.9 [get_clocks clk_lite]
+set_clock_uncertainty -setup [expr {(6 * $period + 9) / 10 / 10.0}] [get_clocks clk_lite]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_lite}]
 
 # on-chip variation
@@ -28,19 +33,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # AXI4 port and operation link
-# The layout is built to the revision B budgets (AXI4 52% both ways, link
-# inputs 50%), so that revision A leaves the setup slack that the ECO needs
-# on these paths. Sign-off times revision A at 40% in the func mode.
+# The release's layout is built to the revision B budgets (AXI4 52% both
+# ways, link inputs 50%), so that revision A leaves the setup slack that the
+# ECO needs on these paths. Sign-off times revision A at 40% in the func
+# mode. The g1250 grade has no revision B and is built to its own 40%.
+set axi_share [dict get {release 0.52 g1250 0.40} $grade]
+set link_input_share [dict get {release 0.50 g1250 0.40} $grade]
 set outside [at_mean_arrival clk]
 set inputs [get_ports axi_* -filter "direction == input"]
 set outputs [get_ports axi_* -filter "direction == output"]
-set_input_delay {*}$outside -max [expr {0.52 * $period}] $inputs
+set_input_delay {*}$outside -max [expr {$axi_share * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {0.52 * $period}] $outputs
+set_output_delay {*}$outside -max [expr {$axi_share * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 set inputs [get_ports op_* -filter "direction == input"]
 set outputs [get_ports op_* -filter "direction == output"]
-set_input_delay {*}$outside -max [expr {0.50 * $period}] $inputs
+set_input_delay {*}$outside -max [expr {$link_input_share * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.40 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -1,9 +1,14 @@
 source /opt/signoff/sdc.tcl
 
+# speed grade
+# KVPU_GRADE names the grade whose clk period applies, the release's when it is unset. The
+# setup uncertainty is 3% of the period, rounded up to 0.1 ps.
+set grade [expr {[info exists ::env(KVPU_GRADE)] ? $::env(KVPU_GRADE) : "release"}]
+set period [dict get {release 847 g1250 800} $grade]
+
 # clk
-set period 847
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 25.5 [get_clocks clk]
+set_clock_uncertainty -setup [expr {(3 * $period + 9) / 10 / 10.0}] [get_clocks clk]
 
 # clk_lite
 # the divider's clock gate opens on every second cycle of clk, so its output rises on every second
@@ -11,7 +16,7 @@ set_clock_uncertainty -setup 25.5 [get_clocks clk]
 # made on the gate's output pin because that pin is where the divided clock first exists.
 set divider_gate [get_pins -hierarchical -filter "full_name =~ *clock_div*GCLK" *GCLK]
 create_generated_clock -name clk_lite -source [get_ports clk] -edges {1 2 5} $divider_gate
-set_clock_uncertainty -setup 50.9 [get_clocks clk_lite]
+set_clock_uncertainty -setup [expr {(6 * $period + 9) / 10 / 10.0}] [get_clocks clk_lite]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_lite}]
 
 # mode
