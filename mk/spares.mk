@@ -44,6 +44,14 @@ check-spares-top: test-spares
 check-spares-revb: test-spares
 	$(call check_spares,kvpu_top,$(BUILD)/kvpu_top_revb/final,$(SPARES_CLUSTER_LEF),$(SPARES_TOP_MAX_UM),$(SPARES_TOP_MIN),$(SPARES_TOP_MIN_CELLS),kvpu_top_revb)
 
+# the g1250 grade holds the same plan at both levels
+.PHONY: check-spares-cluster-g1250 check-spares-top-g1250
+check-spares-cluster-g1250: test-spares
+	$(call check_spares,kvpu_cluster_g1250,$(BUILD)/kvpu_cluster_g1250/final,,$(SPARES_CLUSTER_MAX_UM),$(SPARES_CLUSTER_MIN),$(SPARES_CLUSTER_MIN_CELLS),kvpu_cluster_g1250)
+
+check-spares-top-g1250: test-spares
+	$(call check_spares,kvpu_top_g1250,$(BUILD)/kvpu_top_g1250/final,$(BUILD)/kvpu_cluster_g1250/final/kvpu_cluster_g1250.lef,$(SPARES_TOP_MAX_UM),$(SPARES_TOP_MIN),$(SPARES_TOP_MIN_CELLS),kvpu_top_g1250)
+
 # The bad case must fail with exactly the expected lines, and the good case
 # must pass. Copies of the good case with an unreadable instance, a cell of no
 # LEF and a missing netlist must each fail without checking anything.

@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -124,10 +125,16 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as handle:
         for line in handle:
+            # a level that takes in another's settings names that file beside its own
+            # (a make expression for that file's folder, then a relative path)
+            included = re.match(r"\s*include\s+\$\(.*\)([^)\s]+)\s*$", line)
+            if included:
+                read_settings(os.path.join(os.path.dirname(path), included.group(1)), settings)
+                continue
             match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*([?:+]?)=\s*(.*?)\s*$", line)
             if not match:
                 continue

@@ -1,0 +1,3 @@
+grade_dir := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(grade_dir)../kvpu_cluster/config.mk
+include $(grade_dir)grade.mk
