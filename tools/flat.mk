@@ -16,6 +16,8 @@ FLAT_SDC_func ?= $(KVPU_ROOT)/constraints/kvpu_top_func.sdc
 FLAT_SDC_shift ?= $(KVPU_ROOT)/constraints/kvpu_top_shift.sdc
 FLAT_LIMITS_func = clk_register 650 clk_lite_register 450 block_register 380
 FLAT_LIMITS_shift =
+FLAT_RESETS_func = rst_n rst_lite_n
+FLAT_RESETS_shift =
 FLAT_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/scripts/flat_timing.tcl
 flat_libs = $$($(kvpu_cluster_ORFS_FINAL) print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //') $(FLAT_BANK_LIB)
 
@@ -28,13 +30,13 @@ flat-timing: test-flat-timing
 	  if [ $$corner = typical ]; then libs="$(call flat_libs,TYPICAL)"; tag=$(FLAT_SPEF_TAG_typical); fi; \
 	  if [ $$corner = fast ]; then libs="$(call flat_libs,FAST)"; tag=$(FLAT_SPEF_TAG_fast); fi; \
 	  for mode in func shift; do \
-	    limits="$(FLAT_LIMITS_func)"; sdc=$(FLAT_SDC_func); \
-	    if [ $$mode = shift ]; then limits="$(FLAT_LIMITS_shift)"; sdc=$(FLAT_SDC_shift); fi; \
+	    limits="$(FLAT_LIMITS_func)"; sdc=$(FLAT_SDC_func); resets="$(FLAT_RESETS_func)"; \
+	    if [ $$mode = shift ]; then limits="$(FLAT_LIMITS_shift)"; sdc=$(FLAT_SDC_shift); resets="$(FLAT_RESETS_shift)"; fi; \
 	    FLAT_LIBS="$$libs" FLAT_TOP=kvpu_top FLAT_BLOCK=kvpu_cluster FLAT_BLOCK_CLOCK_PIN=clk \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$$tag,$(FLAT_TOP_SPEF)) \
 	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(subst %,$$tag,$(FLAT_BLOCK_SPEF)) \
 	    FLAT_SDC=$$sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	    FLAT_INSERTION_LIMITS="$$limits" FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	    FLAT_INSERTION_LIMITS="$$limits" FLAT_RESET_PORTS="$$resets" FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
 	      $(FLAT_RUN) > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
 	    if [ -f $(FLAT_DIR)/$${corner}_$$mode.rpt ]; then cat $(FLAT_DIR)/$${corner}_$$mode.rpt; \
 	    else echo "flat timing: $$corner $$mode wrote no report (see $(FLAT_DIR)/$${corner}_$$mode.log)"; status=1; fi; \
@@ -50,7 +52,7 @@ test-flat-timing:
 	    FLAT_TOP_NETLIST=$(FLAT_BAD)/top.v FLAT_TOP_SPEF=$(FLAT_BAD)/top.spef \
 	    FLAT_BLOCK_NETLIST=$(FLAT_BAD)/block.v FLAT_BLOCK_SPEF=$(FLAT_BAD)/block.spef \
 	    FLAT_SDC=$(FLAT_BAD)/pair.sdc FLAT_CORNER=slow FLAT_MODE=bad \
-	    FLAT_INSERTION_LIMITS="clk_register 650 block_register 380" FLAT_REPORT=$(FLAT_DIR)/bad.rpt \
+	    FLAT_INSERTION_LIMITS="clk_register 650 block_register 380" FLAT_RESET_PORTS= FLAT_REPORT=$(FLAT_DIR)/bad.rpt \
 	      $(FLAT_RUN) > $(FLAT_DIR)/bad.log 2>&1; then \
 	  cat $(FLAT_DIR)/bad.rpt; echo "flat timing passed a design that misses its clock"; exit 1; \
 	fi

@@ -48,7 +48,7 @@ kvpu_cluster_g1250_ROUTE_FILES += $(sort $(wildcard $(KVPU_ROOT)/flow/kvpu_clust
 # the top: revision A's floorplan with the grade's clusters
 GRADE_CLUSTER_FINAL = $(KVPU_ROOT)/build/kvpu_cluster_g1250/final
 kvpu_top_g1250_CONSTRAINTS := kvpu_top
-kvpu_top_g1250_VIEW_CORNERS = slow typical fast
+kvpu_top_g1250_VIEW_CORNERS =
 kvpu_top_g1250_EXTRA = AXI_PIN_ORDER=$(TOP_AXI_PIN_ORDER) CLUSTER_LEF=$(GRADE_CLUSTER_FINAL)/kvpu_cluster_g1250.lef \
   CLUSTER_SLOW_LIB=$(GRADE_CLUSTER_FINAL)/kvpu_cluster_g1250_slow.lib \
   CLUSTER_TYPICAL_LIB=$(GRADE_CLUSTER_FINAL)/kvpu_cluster_g1250_typical.lib \
