@@ -104,6 +104,19 @@ background frozen-m1 signoff run signoff/kvpu_top_m1.toml -j 2 --only lock,froze
   --out build/signoff/kvpu_top-m1.frozen
 background frozen-m1-revb signoff run signoff/kvpu_top_revb_m1.toml -j 2 --only lock,frozen,equiv,structure \
   --out build/signoff/kvpu_top-revb-m1.frozen
+
+# the g1250 grade at both levels, from the patched sources at 800 ps, its
+# gates, early sign-off, floorplan, SLVT, spare and pin checks and its proofs
+step flow-cluster-g1250 make synth-cluster-g1250 synth-top-g1250 check-synth-g1250 handoff-cluster-g1250
+background gate-cluster-g1250 make flow-gate-cluster-g1250 check-floorplan-cluster-g1250 check-final-cluster-g1250 \
+  check-spares-cluster-g1250
+background early-cluster-g1250 make early-cluster-g1250 SIGNOFF_CORES=2
+background equiv-cluster-g1250 make equiv-cluster-g1250 EQUIV_STAGE=final
+step flow-top-g1250 make handoff-top-g1250
+background gate-top-g1250 make flow-gate-top-g1250 check-floorplan-top-g1250 check-final-top-g1250 \
+  check-spares-top-g1250 check-grade-pins
+background early-top-g1250 make early-top-g1250 SIGNOFF_CORES=2
+background equiv-top-g1250 make equiv-top-g1250 EQUIV_STAGE=final
 collect
 echo "whole run: $((SECONDS - start_all)) s"
 

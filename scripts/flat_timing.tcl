@@ -114,6 +114,19 @@ proc judge { name value limit sense } {
 }
 judge setup_wns_ps $setup 0 min
 judge hold_wns_ps $hold 0 min
+# the reset wires, held to their maximum delay
+set reset_ports [expr { [info exists ::env(FLAT_RESET_PORTS)] ? $::env(FLAT_RESET_PORTS) : "" }]
+foreach port $reset_ports {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay max]
+  if { [llength $paths] == 0 } {
+    error "flat timing: no timed path from $port"
+  }
+  set path [lindex $paths 0]
+  judge reset_${port}_slack_ps [get_property $path slack] 0 min
+  puts $out "reset_${port}_endpoint [get_full_name [get_property $path endpoint]]"
+  report_checks -from [get_ports $port] -path_delay max -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $::env(FLAT_REPORT).reset_paths
+}
 foreach {key limit} $::env(FLAT_INSERTION_LIMITS) {
   if { ![dict exists $worst $key] } {
     error "flat timing: no register of $key found"

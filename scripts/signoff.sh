@@ -8,14 +8,22 @@ cd "$(dirname "$0")/.."
 cores=${SIGNOFF_CORES:-8}
 # SIGNOFF_LEVELS names the configurations to sign off, all by default; the
 # layouts that they read are built in any case
-all_levels="kvpu_cluster kvpu_top kvpu_top_revb kvpu_top_m1 kvpu_top_revb_m1"
+all_levels="kvpu_cluster kvpu_top kvpu_top_revb kvpu_top_m1 kvpu_top_revb_m1 kvpu_cluster_g1250 kvpu_top_g1250"
 levels=${SIGNOFF_LEVELS:-$all_levels}
 for level in $levels; do
   [[ " $all_levels " == *" $level "* ]] || { echo "unknown level $level (known: $all_levels)"; exit 2; }
 done
-# every top reads the cluster's views, parasitics and drop, so the cluster
-# is signed off in every call
-[[ " $levels " == *" kvpu_cluster "* ]] || levels="kvpu_cluster $levels"
+# every top reads its cluster's views, parasitics and drop, so the cluster
+# of each top that is named is signed off in the same call
+release_tops="kvpu_top kvpu_top_revb kvpu_top_m1 kvpu_top_revb_m1"
+for level in $levels; do
+  if [[ " $release_tops " == *" $level "* && " $levels " != *" kvpu_cluster "* ]]; then
+    levels="kvpu_cluster $levels"
+  fi
+done
+if [[ " $levels " == *" kvpu_top_g1250 "* && " $levels " != *" kvpu_cluster_g1250 "* ]]; then
+  levels="${levels/kvpu_top_g1250/kvpu_cluster_g1250 kvpu_top_g1250}"
+fi
 echo "levels: $levels"
 wanted() {
   [[ " $levels " == *" $1 "* ]]
@@ -60,6 +68,7 @@ verdict() {
   echo "=== signoff-$level"
   local name=${level//_revb/-revb}
   name=${name//_m1/-m1}
+  name=${name//_g1250/-g1250}
   signoff run signoff/$level.toml -j "$cores" "${record[@]}" --out build/signoff/$name > "$log_dir/signoff-$level.log" 2>&1
   local last
   last=$(tail -n 1 "$log_dir/signoff-$level.log")
@@ -121,6 +130,27 @@ if wanted kvpu_top_revb_m1; then
   verdict kvpu_top_revb_m1
 fi
 
+# the g1250 grade: both levels from the patched sources at 800 ps in the
+# release's outlines, the cluster first since the top reads its views; the
+# pin check compares them with the release's layouts built above
+if wanted kvpu_cluster_g1250 || wanted kvpu_top_g1250; then
+  wanted kvpu_top_m1 || wanted kvpu_top_revb_m1 || step eco-sources-g1250 make eco-cases eco-synth eco-bench-bad
+  step flow-cluster-g1250 make synth-cluster-g1250 synth-top-g1250 check-synth-g1250 handoff-cluster-g1250
+fi
+if wanted kvpu_cluster_g1250; then
+  step checks-cluster-g1250 make check-final-cluster-g1250 check-spares-cluster-g1250 flow-gate-cluster-g1250 \
+    equiv-cluster-g1250 EQUIV_STAGE=final
+  verdict kvpu_cluster_g1250
+fi
+if wanted kvpu_top_g1250; then
+  step flow-top-g1250 make handoff-top-g1250
+  step checks-top-g1250 make checks-g1250 flow-gate-top-g1250 equiv-top-g1250 EQUIV_STAGE=final
+  verdict kvpu_top_g1250
+  step flat-timing-g1250 make flat-timing-g1250 GRADE_FLAT_SIGNOFF=1
+  step gatesim-g1250 make gatesim-g1250
+  step drop-sum-g1250 make drop-sum-g1250
+fi
+
 # own checks on the signed-off netlists and parasitics, with the cluster's
 # from its sign-off run
 flat_timing() {
@@ -134,7 +164,11 @@ wanted kvpu_top && step flat-timing flat_timing kvpu_top constraints/kvpu_top_fu
 wanted kvpu_top_revb && step flat-timing-revb flat_timing kvpu_top-revb constraints/kvpu_top_revb_func.sdc
 wanted kvpu_top_m1 && step flat-timing-m1 flat_timing kvpu_top-m1 constraints/kvpu_top_func.sdc
 wanted kvpu_top_revb_m1 && step flat-timing-m1-revb flat_timing kvpu_top-revb-m1 constraints/kvpu_top_revb_func.sdc
-step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
+if wanted kvpu_cluster || wanted kvpu_top; then
+  step gatesim make scan-shift-bad reset-x-bad scan-shift-cluster scan-shift-top reset-x-cluster reset-x-top
+else
+  step gatesim make scan-shift-bad reset-x-bad
+fi
 if wanted kvpu_top_revb; then
   step gatesim-revb make scan-shift-top reset-x-top GATESIM_DIR=build/gatesim-revb \
     GATESIM_TOP_NETLIST=build/kvpu_top_revb/final/kvpu_top.v
