@@ -101,3 +101,18 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call eqcheck_level,$(level))))
 .PHONY: equiv-cluster-g1250 equiv-top-g1250
 equiv-cluster-g1250: $(BUILD)/kvpu_cluster_g1250/eqcheck/passed
 equiv-top-g1250: $(BUILD)/kvpu_top_g1250/eqcheck/passed
+
+# the top's share of the period at the clusters' pins, by port group, from
+# which the grade cluster's budgets are derived
+.PHONY: cluster-shares-g1250
+cluster-shares-g1250: export KVPU_GRADE := $(GRADE)
+cluster-shares-g1250: $(kvpu_top_g1250_STAMPS)/handoff.done
+	@mkdir -p $(BUILD)/grade
+	VIEW_LIBS="$$($(kvpu_top_g1250_ORFS_FINAL) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	VIEW_SDC=$(KVPU_ROOT)/constraints/kvpu_top_func.sdc VIEW_SPEF=$(kvpu_top_g1250_FINAL)/kvpu_top_g1250.spef \
+	LAYOUT_DB=$(kvpu_top_g1250_RESULTS)/6_final.odb REPORT=$(BUILD)/grade/cluster_shares.rpt \
+	CLUSTER_INSERTION_PS=$$(sed -n 's/^insertion_slow_register_mean_ps //p' \
+	  $(kvpu_cluster_g1250_REPORTS)/5_grt_clock.rpt) \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/flow/reports/cluster_shares.tcl \
+	  > $(BUILD)/grade/cluster_shares.log 2>&1 || { tail -n 20 $(BUILD)/grade/cluster_shares.log; exit 1; }
+	cat $(BUILD)/grade/cluster_shares.rpt
