@@ -29,7 +29,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# ports to and from the top, half the period on each side
+# ports to and from the top, half the period on each side by default
 # The scan chain ports get the same budget, which they meet with ease, in place of a false path
 # that would match no path until the chains are stitched.
 set outside [at_mean_arrival clk]
@@ -38,3 +38,24 @@ set_input_delay {*}$outside -max [expr {0.5 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The g1250 grade gives the groups below more of the period outside. An input's share is the top's
+# latest arrival at the cluster pins in the grade's flat timing, plus 90 ps for an edge that the
+# router's coupling estimate reports as slowed (half its worst edge of 170 ps, and the first cell's
+# slower response), rounded up; an output's is the top's share of its paths. The scan ports keep
+# half, since only shift reads them.
+set wider_shares [dict get {
+  release {}
+  g1250 {input {op_* 0.56 smem_req_ready 0.52 smem_rsp_* 0.62}
+         output {op_ready 0.66 smem_rsp_ready 0.65 smem_req_valid 0.57}}
+} $grade]
+foreach {direction shares} $wider_shares {
+  foreach {pattern share} $shares {
+    set ports [get_ports $pattern -filter "direction == $direction"]
+    if {$direction eq "input"} {
+      set_input_delay {*}$outside -max [expr {$share * $period}] $ports
+    } else {
+      set_output_delay {*}$outside -max [expr {$share * $period}] $ports
+    }
+  }
+}
