@@ -112,3 +112,25 @@ check-vt:
 	  echo "vt_share passed a layout with half its cells SLVT"; exit 1; fi
 	python3 scripts/vt_share.py $(CLUSTER_PLACED)/3_place.def
 	python3 scripts/vt_share.py $(TOP_PLACED)/3_place.def
+
+# nets that the router's noise cures buffer, by class, after the script is
+# seen to fail on layouts and figures that it cannot read and on a layout
+# without nets
+NOISE_CURES_BAD := tests/cases/noise_cures_bad
+NOISE_CURES_OUT := $(BUILD)/noise_cures
+.PHONY: test-noise-cures
+test-noise-cures:
+	@mkdir -p $(NOISE_CURES_OUT)
+	@if python3 scripts/noise_cures.py --before $(NOISE_CURES_BAD)/before.def --on $(NOISE_CURES_BAD)/on.def \
+	    --off $(NOISE_CURES_BAD)/off.def --lef $(NOISE_CURES_BAD)/cells.lef --lef $(NOISE_CURES_BAD)/missing.lef \
+	    --figures-on $(NOISE_CURES_BAD)/on.figures --figures-off $(NOISE_CURES_BAD)/off.figures \
+	    --power-on $(NOISE_CURES_BAD)/on.power.json --power-off $(NOISE_CURES_BAD)/off.power.json \
+	    > $(NOISE_CURES_OUT)/bad.out 2>&1; then \
+	  cat $(NOISE_CURES_OUT)/bad.out; echo "noise_cures read layouts that it cannot read"; exit 1; fi
+	@if python3 scripts/noise_cures.py --before $(NOISE_CURES_BAD)/empty.def --on $(NOISE_CURES_BAD)/empty.def \
+	    --off $(NOISE_CURES_BAD)/empty.def --lef $(NOISE_CURES_BAD)/cells.lef >> $(NOISE_CURES_OUT)/bad.out 2>&1; then \
+	  cat $(NOISE_CURES_OUT)/bad.out; echo "noise_cures passed a layout without nets"; exit 1; fi
+	@grep '^FAIL' $(NOISE_CURES_OUT)/bad.out > $(NOISE_CURES_OUT)/bad.fails || true
+	@diff -u $(NOISE_CURES_BAD)/expected_failures.txt $(NOISE_CURES_OUT)/bad.fails \
+	  || { echo "noise_cures failed otherwise than expected"; exit 1; }
+	@echo "noise_cures failed on $(NOISE_CURES_BAD) as expected"

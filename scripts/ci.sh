@@ -70,7 +70,7 @@ start_all=$SECONDS
 
 step lock make lock
 step cases make cases-check
-background test-checks make test-revb-checks test-spares scan-shift-bad reset-x-bad
+background test-checks make test-revb-checks test-spares scan-shift-bad reset-x-bad test-noise-cures
 background eco-sources make eco-bench eco-bench-release eco-bench-bad eco-synth test-spares-eco test-eco-layers test-eco-trace-compare
 background bench-cluster signoff run signoff/kvpu_cluster.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/signoff/kvpu_cluster.bench
