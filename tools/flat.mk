@@ -61,3 +61,18 @@ test-flat-timing:
 	  && grep -q '^FLAT TIMING FAIL$$' $(FLAT_DIR)/bad.rpt \
 	  || { echo "flat timing failed otherwise than expected (see $(FLAT_DIR)/bad.log)"; exit 1; }
 	@echo "flat timing failed as expected"
+
+# the reset ports' maximum-delay paths at the slow corner in func mode, with
+# the same netlists, parasitics and libraries as flat-timing
+RESET_DIR ?= $(BUILD)/reset-paths
+.PHONY: reset-paths
+reset-paths:
+	@mkdir -p $(RESET_DIR)
+	@FLAT_LIBS="$(call flat_libs,SLOW)" FLAT_TOP=kvpu_top FLAT_BLOCK=kvpu_cluster \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(FLAT_SPEF_TAG_slow),$(FLAT_TOP_SPEF)) \
+	  FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(subst %,$(FLAT_SPEF_TAG_slow),$(FLAT_BLOCK_SPEF)) \
+	  FLAT_SDC=$(FLAT_SDC_func) FLAT_CORNER=slow RESET_REPORT=$(RESET_DIR)/slow_func.rpt \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/scripts/reset_paths.tcl \
+	  > $(RESET_DIR)/slow_func.log 2>&1 \
+	  || { tail -20 $(RESET_DIR)/slow_func.log; echo "reset paths: the session failed (see $(RESET_DIR)/slow_func.log)"; exit 1; }
+	@cat $(RESET_DIR)/slow_func.rpt
