@@ -39,10 +39,17 @@ puts $out [format "setup_wns_ps %.1f" $setup]
 puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $out [format "hold_wns_ps %.1f" $hold]
 puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $::env(FLAT_REPORT).setup_paths
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $::env(FLAT_REPORT).hold_paths
+
+# The reset ports' group is listed ahead of the clock groups, so the paths
+# are sorted by slack and the worst is named, or the first path read would
+# be a reset wire whatever its slack.
+foreach {check sense} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $sense -sort_by_slack] 0]
+  puts $out [format "%s_worst_path %s %s" $check [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
+  report_checks -path_delay $sense -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 1 > $::env(FLAT_REPORT).${check}_paths
+}
 
 # late arrival of the rising clock at a pin, and the clock's name
 proc late_arrival { pin } {
