@@ -319,3 +319,12 @@ runs/08-first-signoff.rst.
      -
      -
      - 24 steps passed in 1,562 s
+   * - 17-reset-wire-revb
+     - top, revisions A and B with the clusters
+     - flat timing at SS on the flow's parasitics, reset paths
+     - +17.9 (A), +5.6 (B, ``axi_bid[2]``); ``rst_lite_n`` +485.9 in both
+     - 0
+     -
+     -
+     -
+     - reset wires identical in both revisions
