@@ -123,6 +123,8 @@ judge setup_wns_ps $setup 0 min
 judge hold_wns_ps $hold 0 min
 # the reset wires, held to their maximum delay
 set reset_ports [expr { [info exists ::env(FLAT_RESET_PORTS)] ? $::env(FLAT_RESET_PORTS) : "" }]
+set reset_report [open $::env(FLAT_REPORT).reset_paths w]
+close $reset_report
 foreach port $reset_ports {
   set paths [find_timing_paths -from [get_ports $port] -path_delay max]
   if { [llength $paths] == 0 } {
