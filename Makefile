@@ -19,7 +19,7 @@ help:
 	@echo "make place-cluster  synthesis and placement of kvpu_cluster"
 	@echo "make place-top      synthesis and placement of kvpu_top"
 	@echo "make handoff-revb   revision B: the ECO on the routed kvpu_top and its hand-off copy"
-	@echo "make handoff        the hand-off views of the cluster and of both top revisions, in build/handoff"
+	@echo "make handoff        the hand-off views of the cluster, of every top revision and of the g1250 grade, in build/handoff"
 
 lock:
 	signoff lock

@@ -1,5 +1,6 @@
-# hand-off views of the cluster and of each top revision, from the final
-# views and databases of the levels, which must be built first
+# hand-off views of the cluster and of each top revision, and of both levels
+# of the speed grade, from the final views and databases of the levels,
+# which must be built first
 
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -7,7 +8,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_KIT = $(HANDOFF_WORK)/kit.sh
 HANDOFF_TIMER ?= openroad
-HANDOFF_REVISIONS ?= a b a_m1 b_m1
+HANDOFF_REVISIONS ?= a b a_m1 b_m1 g1250
 HANDOFF_MODES = func shift
 
 # cluster
@@ -18,6 +19,11 @@ HANDOFF_CLUSTER_SDC_func ?= constraints/kvpu_cluster_func.sdc
 HANDOFF_CLUSTER_SDC_shift ?= constraints/kvpu_cluster_shift.sdc
 HANDOFF_CLUSTER_MACRO_LEFS = $(HANDOFF_PLATFORM)/lef/fakeram7_256x32.lef
 HANDOFF_CLUSTER_MACRO_LIBS = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+
+# the speed grade's cluster, whose block is still kvpu_cluster
+HANDOFF_GRADE_CLUSTER = $(HANDOFF_DIR)/kvpu_cluster_g1250
+HANDOFF_GRADE_CLUSTER_FINAL ?= $(BUILD)/kvpu_cluster_g1250/final
+HANDOFF_GRADE_CLUSTER_DB ?= $(BUILD)/kvpu_cluster_g1250/results/asap7/kvpu_cluster_g1250/base/6_final.odb
 
 # top revisions
 # The view SDC is the one that the layout was built with. It shapes only the
@@ -44,8 +50,20 @@ HANDOFF_TOP_VIEW_SDC_a_m1 ?= $(HANDOFF_TOP_VIEW_SDC_a)
 HANDOFF_TOP_VIEW_SDC_b_m1 ?= $(HANDOFF_TOP_VIEW_SDC_b)
 HANDOFF_TOP_TITLE_a_m1 = kvpu_top revision A with the metal-only ECO m1
 HANDOFF_TOP_TITLE_b_m1 = kvpu_top revision B with the metal-only ECO m1
-HANDOFF_TOP_MACRO_LEFS = $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef $(HANDOFF_CLUSTER)/kvpu_cluster.lef
-handoff_top_macro_libs = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_CLUSTER)/kvpu_cluster_$(1).lib
+
+# the speed grade in revision A's site, with the grade's clusters
+HANDOFF_TOP_WORK_g1250 ?= $(BUILD)/kvpu_top_g1250
+HANDOFF_TOP_STEM_g1250 = kvpu_top_g1250
+HANDOFF_TOP_CLUSTER_g1250 = $(HANDOFF_GRADE_CLUSTER)
+HANDOFF_TOP_GRADE_g1250 = g1250
+HANDOFF_TOP_SDC_func_g1250 ?= $(HANDOFF_TOP_SDC_func_a)
+HANDOFF_TOP_SDC_shift_g1250 ?= $(HANDOFF_TOP_SDC_shift_a)
+HANDOFF_TOP_VIEW_SDC_g1250 ?= $(HANDOFF_TOP_VIEW_SDC_a)
+HANDOFF_TOP_TITLE_g1250 = kvpu_top speed grade g1250
+
+# the views of the cluster that revision $(1) instantiates
+handoff_top_macro_lefs = $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef $(HANDOFF_TOP_CLUSTER_$(1))/kvpu_cluster.lef
+handoff_top_macro_libs = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_TOP_CLUSTER_$(1))/kvpu_cluster_$(2).lib
 
 .PHONY: handoff check-handoff-sdc test-check-handoff-sdc test-handoff-write-sdc
 handoff_verdicts = for check in $(HANDOFF_CHECKS); do \
@@ -66,13 +84,18 @@ $(HANDOFF_KIT): flow/kvpu_cluster/config.mk
 	  && [ -n "$$KIT_LEFS" ] && [ -n "$$KIT_LIBS_slow" ] && [ -n "$$KIT_LIBS_typical" ] && [ -n "$$KIT_LIBS_fast" ]
 	mv $@.new $@
 
+# The release's constraints are read with KVPU_GRADE unset, so that a grade
+# exported in the shell cannot change their clk period.
+handoff_grade = env $(if $(strip $(1)),KVPU_GRADE=$(strip $(1)),-u KVPU_GRADE)
+
 # constraints resolved on the routed layout at the slow corner: the port
 # delays count from the register clock pin nearest the tree's mean arrival
-# $(1) written SDC, $(2) project SDC, $(3) database, $(4) parasitics, $(5) macro Liberty
+# $(1) written SDC, $(2) project SDC, $(3) database, $(4) parasitics, $(5) macro Liberty,
+# $(6) speed grade, empty for the release
 define handoff_resolve_sdc
 $(1): $(2) $(3) $(4) $(5) $$(HANDOFF_KIT) flow/handoff/write_sdc.tcl flow/handoff/queries.tcl
 	@mkdir -p $$(@D)
-	. $$(HANDOFF_KIT) && HANDOFF_LIBS="$$$$KIT_LIBS_slow $(5)" LAYOUT_DB=$(strip $(3)) \
+	. $$(HANDOFF_KIT) && $(call handoff_grade,$(6)) HANDOFF_LIBS="$$$$KIT_LIBS_slow $(5)" LAYOUT_DB=$(strip $(3)) \
 	  HANDOFF_SPEF=$(strip $(4)) HANDOFF_SDC=$(strip $(2)) HANDOFF_SDC_OUT=$$@.new \
 	  $$(HANDOFF_SESSION) flow/handoff/write_sdc.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
 	mv $$@.new $$@
@@ -103,40 +126,51 @@ $(1): $(2) $(3) $(5) $(6) $$(HANDOFF_KIT) scripts/check_handoff_sdc.py scripts/c
 	mv $$@.new $$@
 endef
 
-# cluster: the views of its own hand-off, and its SDC
-HANDOFF_CLUSTER_FILES = $(addprefix $(HANDOFF_CLUSTER)/kvpu_cluster,.gds .lef .v \
+# cluster in hand-off folder $(1): the views of its own hand-off from final
+# folder $(2), whose files are named $(3), and its SDC resolved on database
+# $(4) at speed grade $(5); $(6) names the level in the SDC notes
+define handoff_cluster
+HANDOFF_FILES_$(1) = $$(addprefix $$(HANDOFF_DIR)/$(1)/kvpu_cluster,.gds .lef .v \
   _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
-HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).check)
+HANDOFF_CHECKS += $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_WORK)/$(1)/kvpu_cluster_$$(mode).check)
 
-$(HANDOFF_CLUSTER)/kvpu_cluster%: $(HANDOFF_CLUSTER_FINAL)/kvpu_cluster%
-	@mkdir -p $(@D)
-	cp $< $@
+$$(HANDOFF_DIR)/$(1)/kvpu_cluster%: $(2)/$(3)%
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff_resolve_sdc,$(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).written.sdc,\
-    $(HANDOFF_CLUSTER_SDC_$(mode)),$(HANDOFF_CLUSTER_DB),$(HANDOFF_CLUSTER_FINAL)/kvpu_cluster_slow.spef,\
-    $(HANDOFF_CLUSTER_MACRO_LIBS)))\
-  $(eval $(call handoff_sdc,$(HANDOFF_CLUSTER)/kvpu_cluster_$(mode).sdc,\
-    $(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).written.sdc,$(HANDOFF_CLUSTER_SDC_$(mode)),kvpu_cluster,$(mode)))\
-  $(eval $(call handoff_check_sdc,$(HANDOFF_WORK)/kvpu_cluster/kvpu_cluster_$(mode).check,\
-    $(HANDOFF_CLUSTER)/kvpu_cluster_$(mode).sdc,$(HANDOFF_CLUSTER)/kvpu_cluster.v,kvpu_cluster,\
-    $(HANDOFF_CLUSTER_MACRO_LEFS),$(HANDOFF_CLUSTER_MACRO_LIBS))))
+$$(foreach mode,$$(HANDOFF_MODES),\
+  $$(eval $$(call handoff_resolve_sdc,$$(HANDOFF_WORK)/$(1)/kvpu_cluster_$$(mode).written.sdc,\
+    $$(HANDOFF_CLUSTER_SDC_$$(mode)),$(4),$(2)/$(3)_slow.spef,$$(HANDOFF_CLUSTER_MACRO_LIBS),$(5)))\
+  $$(eval $$(call handoff_sdc,$$(HANDOFF_DIR)/$(1)/kvpu_cluster_$$(mode).sdc,\
+    $$(HANDOFF_WORK)/$(1)/kvpu_cluster_$$(mode).written.sdc,$$(HANDOFF_CLUSTER_SDC_$$(mode)),$(6),$$(mode)))\
+  $$(eval $$(call handoff_check_sdc,$$(HANDOFF_WORK)/$(1)/kvpu_cluster_$$(mode).check,\
+    $$(HANDOFF_DIR)/$(1)/kvpu_cluster_$$(mode).sdc,$$(HANDOFF_DIR)/$(1)/kvpu_cluster.v,kvpu_cluster,\
+    $$(HANDOFF_CLUSTER_MACRO_LEFS),$$(HANDOFF_CLUSTER_MACRO_LIBS))))
 
-$(HANDOFF_CLUSTER)/MANIFEST.txt: $(HANDOFF_CLUSTER_FILES) $(filter $(HANDOFF_WORK)/kvpu_cluster/%,$(HANDOFF_CHECKS))
-	cd $(@D) && sha256sum $(notdir $(HANDOFF_CLUSTER_FILES)) > $(@F).new && mv $(@F).new $(@F)
+$$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) \
+    $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_WORK)/$(1)/kvpu_cluster_$$(mode).check)
+	cd $$(@D) && sha256sum $$(notdir $$(HANDOFF_FILES_$(1))) > $$(@F).new && mv $$(@F).new $$(@F)
+endef
+
+$(eval $(call handoff_cluster,kvpu_cluster,$(HANDOFF_CLUSTER_FINAL),kvpu_cluster,$(HANDOFF_CLUSTER_DB),,kvpu_cluster))
+$(eval $(call handoff_cluster,kvpu_cluster_g1250,$(HANDOFF_GRADE_CLUSTER_FINAL),kvpu_cluster_g1250,\
+  $(HANDOFF_GRADE_CLUSTER_DB),g1250,kvpu_cluster speed grade g1250))
 
 # top revision $(1): GDS and netlist of its final views; abstract, Liberty at
 # each corner (a session each, so that a view gets its corner's delays
 # alone) and parasitics from its database; SDC for each mode
 define handoff_top
 HANDOFF_TOP_$(1) = $$(HANDOFF_DIR)/kvpu_top_$(1)
+HANDOFF_TOP_STEM_$(1) ?= kvpu_top
+HANDOFF_TOP_CLUSTER_$(1) ?= $$(HANDOFF_CLUSTER)
 HANDOFF_TOP_FINAL_$(1) = $$(HANDOFF_TOP_WORK_$(1))/final
-HANDOFF_TOP_DB_$(1) = $$(HANDOFF_TOP_WORK_$(1))/results/asap7/kvpu_top/base/6_final.odb
+HANDOFF_TOP_DB_$(1) = $$(HANDOFF_TOP_WORK_$(1))/results/asap7/$$(HANDOFF_TOP_STEM_$(1))/base/6_final.odb
 HANDOFF_TOP_FILES_$(1) = $$(addprefix $$(HANDOFF_DIR)/kvpu_top_$(1)/kvpu_top,.gds .lef .v \
   _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 HANDOFF_CHECKS += $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check)
 
-$$(HANDOFF_TOP_$(1))/kvpu_top.gds $$(HANDOFF_TOP_$(1))/kvpu_top.v: $$(HANDOFF_TOP_$(1))/%: $$(HANDOFF_TOP_FINAL_$(1))/%
+$$(HANDOFF_TOP_$(1))/kvpu_top.gds $$(HANDOFF_TOP_$(1))/kvpu_top.v: \
+    $$(HANDOFF_TOP_$(1))/kvpu_top%: $$(HANDOFF_TOP_FINAL_$(1))/$$(HANDOFF_TOP_STEM_$(1))%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -148,8 +182,8 @@ $$(HANDOFF_TOP_$(1))/kvpu_top.lef: $$(HANDOFF_TOP_DB_$(1)) flow/scripts/write_ab
 	mv $$@.new $$@
 
 $$(eval $$(call handoff_resolve_sdc,$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.written.sdc,\
-  $$(HANDOFF_TOP_VIEW_SDC_$(1)),$$(HANDOFF_TOP_DB_$(1)),$$(HANDOFF_TOP_FINAL_$(1))/kvpu_top.spef,\
-  $$(call handoff_top_macro_libs,slow)))
+  $$(HANDOFF_TOP_VIEW_SDC_$(1)),$$(HANDOFF_TOP_DB_$(1)),$$(HANDOFF_TOP_FINAL_$(1))/$$(HANDOFF_TOP_STEM_$(1)).spef,\
+  $$(call handoff_top_macro_libs,$(1),slow),$$(HANDOFF_TOP_GRADE_$(1))))
 
 # set_driving_cell is left out of the views' SDC, because it would count into every arc
 $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.sdc: $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.written.sdc
@@ -159,14 +193,14 @@ $$(foreach corner,slow typical fast,$$(eval $$(call handoff_top_view,$(1),$$(cor
 
 $$(foreach mode,$$(HANDOFF_MODES),\
   $$(eval $$(call handoff_resolve_sdc,$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).written.sdc,\
-    $$(HANDOFF_TOP_SDC_$$(mode)_$(1)),$$(HANDOFF_TOP_DB_$(1)),$$(HANDOFF_TOP_FINAL_$(1))/kvpu_top.spef,\
-    $$(call handoff_top_macro_libs,slow)))\
+    $$(HANDOFF_TOP_SDC_$$(mode)_$(1)),$$(HANDOFF_TOP_DB_$(1)),$$(HANDOFF_TOP_FINAL_$(1))/$$(HANDOFF_TOP_STEM_$(1)).spef,\
+    $$(call handoff_top_macro_libs,$(1),slow),$$(HANDOFF_TOP_GRADE_$(1))))\
   $$(eval $$(call handoff_sdc,$$(HANDOFF_TOP_$(1))/kvpu_top_$$(mode).sdc,\
     $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).written.sdc,$$(HANDOFF_TOP_SDC_$$(mode)_$(1)),\
     $$(HANDOFF_TOP_TITLE_$(1)),$$(mode)))\
   $$(eval $$(call handoff_check_sdc,$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check,\
     $$(HANDOFF_TOP_$(1))/kvpu_top_$$(mode).sdc,$$(HANDOFF_TOP_$(1))/kvpu_top.v,kvpu_top,\
-    $$(HANDOFF_TOP_MACRO_LEFS),$$(call handoff_top_macro_libs,slow))))
+    $$(call handoff_top_macro_lefs,$(1)),$$(call handoff_top_macro_libs,$(1),slow))))
 
 $$(HANDOFF_TOP_$(1))/MANIFEST.txt: $$(HANDOFF_TOP_FILES_$(1)) \
     $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_$$(mode).check)
@@ -180,12 +214,12 @@ HANDOFF_SPEF_DIR_$(1)_$(2) = $$(if $$(filter typical,$(2)),$$(HANDOFF_WORK)/kvpu
 HANDOFF_SPEF_$(1)_$(2) = $$(HANDOFF_SPEF_DIR_$(1)_$(2))/kvpu_top_$(2).spef
 
 $$(HANDOFF_TOP_$(1))/kvpu_top_$(2).lib $$(HANDOFF_SPEF_$(1)_$(2)) &: \
-    $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.sdc $$(HANDOFF_TOP_DB_$(1)) $$(call handoff_top_macro_libs,$(2)) \
+    $$(HANDOFF_WORK)/kvpu_top_$(1)/kvpu_top_view.sdc $$(HANDOFF_TOP_DB_$(1)) $$(call handoff_top_macro_libs,$(1),$(2)) \
     $$(HANDOFF_KIT) flow/scripts/write_routed_view.tcl
 	@mkdir -p $$(HANDOFF_TOP_$(1))
-	. $$(HANDOFF_KIT) && VIEW_LIBS="$$$$KIT_LIBS_$(2) $$(call handoff_top_macro_libs,$(2))" \
+	. $$(HANDOFF_KIT) && VIEW_LIBS="$$$$KIT_LIBS_$(2) $$(call handoff_top_macro_libs,$(1),$(2))" \
 	  VIEW_SDC=$$< VIEW_RC=$$(HANDOFF_PLATFORM)/setRC.tcl VIEW_RCX=$$(HANDOFF_PLATFORM)/rcx_patterns.rules \
-	  VIEW_NAME=kvpu_top_$(2) VIEW_LIB=$$(HANDOFF_TOP_$(1))/kvpu_top_$(2).lib.new \
+	  VIEW_NAME=$$(HANDOFF_TOP_STEM_$(1))_$(2) VIEW_LIB=$$(HANDOFF_TOP_$(1))/kvpu_top_$(2).lib.new \
 	  VIEW_SPEF=$$(HANDOFF_SPEF_$(1)_$(2)) LAYOUT_DB=$$(HANDOFF_TOP_DB_$(1)) \
 	  $$(HANDOFF_SESSION) flow/scripts/write_routed_view.tcl \
 	  > $$(HANDOFF_WORK)/kvpu_top_$(1)/view_$(2).log 2>&1 \
@@ -195,7 +229,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top,$(revision))))
 
-handoff: test-check-handoff-sdc test-handoff-write-sdc $(HANDOFF_CLUSTER)/MANIFEST.txt \
+handoff: test-check-handoff-sdc test-handoff-write-sdc $(HANDOFF_CLUSTER)/MANIFEST.txt $(HANDOFF_GRADE_CLUSTER)/MANIFEST.txt \
   $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/kvpu_top_$(revision)/MANIFEST.txt)
 	@$(handoff_verdicts)
 
