@@ -6,9 +6,10 @@ contains four instances of the hardened cluster ``kvpu_cluster``. It is
 delivered in two revisions. Revision A has the AXI4 system port on the north
 edge, and revision B, made by ECO from revision A, has it on the west edge
 next to the SoC's DMA fabric. The two revisions are otherwise the same, and
-the cluster views serve both. The behaviour of every port is defined in the
-Interface specification, and the floorplan, clocking and budgets in the
-Design plan.
+the cluster views serve both. Release 1.2 adds the speed grade g1250, which
+takes revision A's site at a shorter ``clk`` period. The behaviour of every
+port is defined in the Interface specification, and the floorplan, clocking
+and budgets in the Design plan.
 
 Clock and reset
 ---------------
@@ -441,3 +442,87 @@ pin's input capacitance rises from 0.016 fF to 18.6 fF at the slow corner
 The ASAP7 SRAM models have no layout, so the SRAM macros are empty cells in
 every GDS. The views rest on the typical-only SRAM models, and every timing
 and power figure that depends on them is an estimate.
+
+Release 1.2: speed grade g1250
+------------------------------
+
+The speed grade g1250 is the subsystem of release 1.1, ERROR bit 5
+included, synthesized and laid out again for a ``clk`` period of 800 ps in
+place of 847 ps. It drops into revision A's site. The die, the cluster's
+outline and every pin of both levels, supply pins included, keep their
+direction, layer, shape, position and orientation, which ``make
+check-grade-pins`` verifies on the grade's cluster abstract and top layout
+against the release's. Revision B is not offered at the grade, and the AXI4
+pins stay on the north edge in the pin order above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or port
+     - Derivation
+     - Value
+   * - ``clk`` period
+     -
+     - 800 ps
+   * - ``clk_lite`` period
+     - two ``clk`` periods
+     - 1,600 ps
+   * - ``clk`` in scan shift
+     - as in the release
+     - 10 ns (100 MHz)
+   * - AXI4 system port and operation link, in and out
+     - 40% of ``clk``
+     - 320 ps
+   * - AXI4-Lite port, in and out
+     - 45% of ``clk_lite``
+     - 720 ps
+   * - ``lite_phase``
+     - 45% of ``clk``
+     - 360 ps
+
+The port values are the external shares of the Design plan's budgets at the
+grade's periods, and they count from the mean clock arrival at the port
+registers, as in the release. The timing views give the grade's measured
+clock latency. The reset and scan hookup, the ``lite_phase`` enable of the
+AXI4-Lite master and the bump sites are those of revision A.
+
+``make handoff`` writes the grade's views beside the release's, into
+``kvpu_cluster_g1250`` and ``kvpu_top_g1250`` with a ``MANIFEST.txt``
+each, once both grade levels are
+routed (``make handoff-cluster-g1250 handoff-top-g1250``). The files have
+the names of the release's files, because the blocks are still the modules
+and macros ``kvpu_cluster`` and ``kvpu_top``. The SoC changes only the
+folder that it reads. The Liberty libraries inside carry the grade in their
+names (``kvpu_cluster_g1250_slow``, ``kvpu_top_g1250_slow`` and the other
+corners), so a timing report shows which views it read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``kvpu_cluster_g1250``
+     - ``kvpu_top_g1250``
+   * - GDS
+     - ``kvpu_cluster.gds``
+     - ``kvpu_top.gds``, with the grade's cluster GDS merged
+   * - LEF abstract
+     - ``kvpu_cluster.lef``
+     - ``kvpu_top.lef``
+   * - Liberty timing model
+     - ``kvpu_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``kvpu_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Verilog netlist
+     - ``kvpu_cluster.v``
+     - ``kvpu_top.v``
+   * - SPEF
+     - ``kvpu_cluster_slow.spef``, ``_fast.spef``
+     - ``kvpu_top_slow.spef``, ``_fast.spef``
+   * - SDC
+     - ``kvpu_cluster_func.sdc``, ``_shift.sdc``
+     - ``kvpu_top_func.sdc``, ``_shift.sdc``
+
+The grade top's Liberty models time the clusters by the grade cluster's
+models, and its SDC files are resolved at the grade's periods and pass the
+same stand-alone check as the release's. The views of the two clusters are
+not interchangeable, because their netlists differ and every SDC names
+registers of the netlist in its own folder.
