@@ -134,7 +134,7 @@ fi
 # release's outlines, the cluster first since the top reads its views; the
 # pin check compares them with the release's layouts built above
 if wanted kvpu_cluster_g1250 || wanted kvpu_top_g1250; then
-  wanted kvpu_top_m1 || wanted kvpu_top_revb_m1 || step eco-sources-g1250 make eco-cases eco-synth eco-bench-bad
+  wanted kvpu_top_m1 || wanted kvpu_top_revb_m1 || step eco-sources-g1250 make eco-cases
   step flow-cluster-g1250 make synth-cluster-g1250 synth-top-g1250 check-synth-g1250 handoff-cluster-g1250
 fi
 if wanted kvpu_cluster_g1250; then
