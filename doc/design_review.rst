@@ -336,3 +336,66 @@ holds the figures.
        listed.
      - ``make eco-layers`` with the sign-off runs' DRC windows
        (runs/16-release-1.1.rst, DRC)
+
+Speed grade review
+------------------
+
+Grade g1250 was read as the release's layouts at a shorter period, first for
+the targets of the grade itself, then for the three faults that the plan's
+review found in it. runs/18-grade-g1250.rst holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1
+     - The grade must meet 800 ps at SS with 5% OCV, hold at SS, TT and FF,
+       the insertion caps and its port budgets, in the release's outlines,
+       without an RTL change and with SLVT at most 28%.
+     - high
+     - Both levels are synthesized afresh at 800 ps. That alone met the
+       period at placement (+14.8 ps in the cluster, +49.2 ps at the top,
+       SLVT 5.9% and 3.1%), so the other physical means were not taken.
+     - The sign-off command on ``kvpu_cluster-g1250`` and
+       ``kvpu_top-g1250``; ``make flat-timing-g1250``, ``make
+       check-final-cluster-g1250 check-final-top-g1250`` (SLVT)
+   * - G2
+     - The grade's outline would follow its synthesis: a cluster a few
+       cells larger fails the die-area goal, which leaves 1.4 um2 over the
+       release's die, and one more site column moves every pin.
+     - high
+     - Both grade levels take the release's die and core as fixed values,
+       and the pins come from the outline and the pin order alone.
+     - ``make check-grade-pins``: the grade cluster's abstract against the
+       release's (size and 426 pins' shapes) and the grade top's 671 pins
+       against revision A's places; it fails on a moved pin in
+       ``tests/cases/grade_pins_bad`` (``make test-grade-pins``)
+   * - G3
+     - The noise-cure decision read an estimate that the router prints only
+       with the cures on, so an empty list would have turned them off and
+       left resets and cluster inputs unguarded.
+     - high
+     - The cures are decided from a global route with them on and one from
+       the same tree with them off. They buffer 5 reset nets, 610
+       cluster-input nets and 321 macro-input nets that are direct without
+       them, so they stay on, for 12,829 cells, 13.4 ps of setup at global
+       route and 13.0 mW. The cluster's input budgets take 90 ps for an
+       edge that the estimate reports as slowed.
+     - ``make noise-cures-report`` on the grade top's two global routes
+       (its bad case: ``make test-noise-cures``); the cluster's budgets
+       from ``make cluster-shares-g1250``; flat timing of the grade
+   * - G4
+     - The plan put the reset pins on the south edge, where their wires
+       cross the southern clusters on M7, while the layouts since release
+       1.0.1 have them on the east edge.
+     - medium
+     - The port table of the design plan gives 132 east and 127 south
+       pins, with ``rst_n`` and ``rst_lite_n`` at the east edge, and the
+       grade keeps release 1.0.1's pins.
+     - ``make check-grade-pins``; the reset wires' slack in ``make
+       flat-timing-g1250``
