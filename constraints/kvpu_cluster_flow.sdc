@@ -34,14 +34,15 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # The g1250 grade gives the groups below more of the period outside. An input's share is the top's
-# latest arrival at the cluster pins in the grade's first two layouts, plus 90 ps for an edge that
+# latest arrival at the cluster pins in the grade's first three layouts, plus 90 ps for an edge that
 # the router's coupling estimate reports as slowed (half its worst edge of 170 ps, and the first
-# cell's slower response); an output's is the top's share of its paths. Each has 1% to 2% more for
-# the top's own layout moving between runs. The scan ports keep half, since only shift reads them.
+# cell's slower response); an output's is the top's share of its paths. Each has up to 4% more, as
+# much as the top's own layout moved between runs. The scan ports keep half, since only shift
+# reads them.
 set wider_shares [dict get {
   release {}
-  g1250 {input {op_* 0.60 smem_req_ready 0.53 smem_rsp_* 0.64}
-         output {op_ready 0.72 smem_rsp_ready 0.68 smem_req_valid 0.59}}
+  g1250 {input {op_* 0.65 smem_req_ready 0.53 smem_rsp_* 0.69}
+         output {op_ready 0.72 smem_rsp_ready 0.70 smem_req_valid 0.59}}
 } $grade]
 foreach {direction shares} $wider_shares {
   foreach {pattern share} $shares {

@@ -19,20 +19,20 @@ sdc = ["constraints/kvpu_cluster_shift.sdc"]
 vars = { KVPU_GRADE = "g1250" }
 
 # cluster port budgets at 800 ps: the top's share of the period at the
-# cluster pins in the grade's first two layouts, inputs with 90 ps for a
-# slowed edge, and 1% to 2% for the top's layout moving between runs (Design
+# cluster pins in the grade's first three layouts, inputs with 90 ps for a
+# slowed edge, and up to 4% for the top's layout moving between runs (Design
 # plan, Speed grade g1250); the first entry that matches binds
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-input_pct = [0.0, 60.0]
+input_pct = [0.0, 65.0]
 output_pct = [0.0, 72.0]
 
 [[timing.port]]
 name = ["smem_rsp_*"]
 modes = ["func"]
-input_pct = [0.0, 64.0]
-output_pct = [0.0, 68.0]
+input_pct = [0.0, 69.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["smem_req_ready"]
