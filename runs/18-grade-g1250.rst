@@ -97,28 +97,59 @@ share of the period at the cluster pins. ``smem_rsp_data`` arrives at
 50.7%, past the cluster's 50% budget, and ``op_ready``, ``smem_rsp_ready``
 and ``smem_req_valid`` leave the top 65.3%, 64.6% and 56.6%. The cluster
 met timing only because its own paths from those pins are short. The
-budgets were derived again from these shares, with 90 ps more at the inputs
-for an edge that the router's coupling estimate reports as slowed, and the
-cluster and top were laid out again (second layouts). There the top's
-shares moved: ``op_data`` from 44.6% to 46.7% and ``op_ready`` from 65.3% to
-70.0%, past those first budgets. The final budgets take the larger of the
-two layouts' shares with 1% to 2% more (Design plan, Speed grade g1250),
-and a third layout of both levels was made with them.
+budgets were derived from these shares, with 90 ps more at the inputs for
+an edge that the router's coupling estimate reports as slowed (Design
+plan, Speed grade g1250), and both levels were laid out again. Each new
+layout moved the top's shares, because the top's repair stops once its
+paths meet the cluster's views, and twice a share with its 90 ps went past
+the new budget, so the budgets were widened and both levels laid out again.
 
-================================ ============ ============ ==========
-Port group                       First        Second       Final
-================================ ============ ============ ==========
-``op_*`` in / ``op_ready`` out   50% / 50%    56% / 66%    60% / 72%
-``smem_req_ready`` in            50%          52%          53%
-``smem_rsp_*`` in / ready out    50% / 50%    62% / 65%    64% / 68%
-``smem_req_valid`` out           50%          57%          59%
-================================ ============ ============ ==========
+===================================== ============ ============ ============ ===========
+Budget outside                        Layout 1     Layout 2     Layout 3     Layout 4
+===================================== ============ ============ ============ ===========
+``op_*`` in / ``op_ready`` out        50% / 50%    56% / 66%    60% / 72%    65% / 72%
+``smem_req_ready`` in                 50%          52%          53%          53%
+``smem_rsp_*`` in / ready out         50% / 50%    62% / 65%    64% / 68%    69% / 70%
+``smem_req_valid`` out                50%          57%          59%          59%
+===================================== ============ ============ ============ ===========
 
-Second layouts, with the first grade budgets: the cluster placed at +15.6
-ps and routed at +15.6 ps setup and +9.7 ps hold by the flow gate, and
-``signoff run --only slack,electrical`` passed with +23.4 ps and +9.0 ps.
-The top routed at +44.3 ps setup and +4.6 ps hold. SLVT was 8.4% of 75,613
-cells in the cluster and 7.2% of 69,259 in the top.
+===================================== ============ ============ ============ ===========
+Top's share (inputs with 90 ps)       Layout 1     Layout 2     Layout 3     Layout 4
+===================================== ============ ============ ============ ===========
+``op_data`` in                        55.9%        58.0%        61.0%        56.4%
+``smem_req_ready`` in                 51.8%        48.2%        49.5%        50.1%
+``smem_rsp_data`` in                  61.9%        61.0%        65.2%        58.8%
+``op_ready`` out                      65.3%        70.0%        55.2%        55.7%
+``smem_rsp_ready`` out                64.6%        65.4%        66.6%        71.7%
+``status_error`` out                  31.2%        40.3%        31.3%        61.5%
+===================================== ============ ============ ============ ===========
+
+In the fourth layout every input group stays inside its budget. Two
+output groups take more than theirs, ``smem_rsp_ready`` (71.7% of 70%) and
+``status_error`` (61.5% of 50%), with 96.1 and 117.7 ps of slack at the top,
+and were left so: the flat session times those paths with the clusters'
+own delays. The slack at the cluster inputs in the fourth layout is at
+least 112.4 ps (``smem_req_ready``), more than the 90 ps allowance.
+
+=============================== ========== ========== ========== ==========
+Figure                          Layout 1   Layout 2   Layout 3   Layout 4
+=============================== ========== ========== ========== ==========
+cluster placed WNS              +14.8 ps   +15.6 ps   +15.4 ps   +18.9 ps
+cluster gate, setup SS          +13.5 ps   +15.6 ps   +25.6 ps   +20.4 ps
+cluster gate, hold FF           +9.1 ps    +9.7 ps    +8.5 ps    +2.5 ps
+top gate, setup SS              +44.7 ps   +44.3 ps   +41.2 ps   +60.5 ps
+top gate, hold FF               +4.2 ps    +4.6 ps    not run    +7.5 ps
+=============================== ========== ========== ========== ==========
+
+Layout 3's top figure is the flow's final report. The fourth layout's
+cluster hold of +2.5 ps at FF is the path from ``scan_in[4]`` to the first
+scan flop of a chain, with the cluster's zero input hold delay. Its next
+worst is +6.8 ps. In the flat session of the fourth layout, on the flow's
+parasitics, the worst hold at FF is +7.5 ps on a top port path
+(``lite_araddr[5]``), and setup at SS is +20.4 ps inside ``u_cluster0``'s
+MAC. The reset wires have +680.2 ps (``rst_n``) and +450.7 ps
+(``rst_lite_n``) at SS, and the ``clk_lite`` insertion is 409.3 ps of its
+450 ps cap.
 
 Noise cures
 -----------
