@@ -33,12 +33,13 @@ made it.
 Building and checking a release
 -------------------------------
 
-``make signoff`` rebuilds the cluster, the top, revision B and both ECO
-revisions from the checkout to GDS, runs the sign-off command on
-``kvpu_cluster``, ``kvpu_top``, ``kvpu_top-revb``, ``kvpu_top-m1`` and
-``kvpu_top-revb-m1`` in that order, one whole run at a time, and then the
-project's own checks on the signed-off netlists. The own checks are listed
-below.
+``make signoff`` rebuilds the cluster, the top, revision B, both ECO
+revisions and both levels of speed grade g1250 from the checkout to GDS,
+runs the sign-off command on ``kvpu_cluster``, ``kvpu_top``,
+``kvpu_top-revb``, ``kvpu_top-m1``, ``kvpu_top-revb-m1``,
+``kvpu_cluster-g1250`` and ``kvpu_top-g1250`` in that order, one whole run
+at a time, and then the project's own checks on the signed-off netlists.
+The own checks are listed below.
 
 * Flat timing across the levels at SS, TT and FF in both modes with the
   insertion caps, for every top (``make flat-timing``).
@@ -52,18 +53,26 @@ below.
   eco-m1-gatesim-revb``).
 * Revision B's floorplan, cluster-instance and pin-order checks.
 * The drop of both levels added per rail (``make drop-sum``).
+* For the grade: synthesis at 800 ps (``make check-synth-g1250``), the
+  floorplan, SLVT and spare checks of both levels, the pin check against
+  the release's layouts (``make check-grade-pins``), the gate and the proof
+  of both levels, flat timing at 800 ps with the reset wires (``make
+  flat-timing-g1250``), the scan shift and reset runs (``make
+  gatesim-g1250``) and the drop sum (``make drop-sum-g1250``).
 
 The call passes only when every configuration that it runs gives SIGNOFF
 PASS and every own check passes. ``SIGNOFF_LEVELS`` names the
-configurations to sign off (all five by default, about seven hours). The
-cluster is always among them, and the layouts that they read are built in
-any case. The sign-off command runs at ``SIGNOFF_CORES`` (8 by default). A
+configurations to sign off (all seven by default, about nine hours), as
+their file names (``kvpu_top_g1250``). The cluster of each top that it names
+is among them, and the release's cluster and top are built in any case,
+since the grade's pin check reads them. The sign-off command runs at ``SIGNOFF_CORES`` (8 by default). A
 top's run then held up to 37.8 GB of this 47 GB machine with other work
 beside it (runs/13-release-1.0.1.rst). The call logs memory and load every
 15 s in build/signoff-run/resources.log. ``SIGNOFF_RECORD=1`` writes the
 figures to runs/signoff.csv in place of comparing them. ``make handoff``
-then writes the hand-off views of all four top revisions (Integration
-notes, Hand-off views).
+then writes the hand-off views of the cluster, all four top revisions and
+both grade levels, which must all be built first (Integration notes,
+Hand-off views).
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the check that the generated cases are
@@ -80,8 +89,10 @@ bit 5 patch and runs its testbench, its broken copies and its synthesis,
 builds the metal-only ECO of both revisions, and runs their spare check,
 the patched testbench's drop and lite tests at gate level, the
 changed-layer check, the port-trace comparison and the sign-off command's
-frozen, equiv and structure checks. Steps that only read a finished level
-run in the background beside the next level's flow.
+frozen, equiv and structure checks. For release 1.2 it builds both grade
+levels through routing with their gates, early sign-off, floorplan, SLVT,
+spare and pin checks and their proofs. Steps that only read a finished
+level run in the background beside the next level's flow.
 
 Other targets:
 
@@ -108,6 +119,17 @@ Other targets:
        testbench run and its reference netlist synthesized
    * - ``make eco-m1 eco-m1-revb``
      - the metal-only ECO of each revision, built from its routed top
+   * - ``make handoff-cluster-g1250``, then ``make handoff-top-g1250``
+     - each grade level to ``build/<level>_g1250/final``
+   * - ``make cluster-shares-g1250``
+     - the top's share of the period at the grade clusters' pins, from
+       which their budgets come
+   * - ``make groute-top-g1250-nocures noise-cures-report
+       LEVEL_RESULTS=...``
+     - the grade top's global route with the noise cures off, and the nets
+       and cost of the cures by class
+   * - ``make compare-sdc-release``
+     - the release's written constraints against those of release 1.1
 
 Release 1.1
 -----------
