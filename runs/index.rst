@@ -328,3 +328,58 @@ runs/08-first-signoff.rst.
      -
      -
      - reset wires identical in both revisions
+   * - 18-grade-g1250, layout 1
+     - cluster at 800 ps, release budgets
+     - routed, flow gate; sign-off slack and electrical
+     - +14.8 placed, +13.5 routed; sign-off +20.8
+     - 0
+     - +9.1 at FF; sign-off +9.5
+     -
+     - 0
+     - 66,894 synthesized, 73,972 routed; SLVT 7.5%
+   * - 18-grade-g1250, layout 1
+     - top at 800 ps with the grade's clusters
+     - routed, flow gate; flat timing on the flow's parasitics
+     - +49.2 placed, +44.7 routed; flat +13.5
+     - 0
+     - +4.2 at FF; flat +4.2
+     -
+     - 0
+     - 43,692 synthesized, 69,347 routed; SLVT 8.0%
+   * - 18-grade-g1250, cures off
+     - top at 800 ps, global route from layout 1's tree
+     - global route
+     - +30.6 (cures on +17.2)
+     - 0
+     - +10.1 at FF
+     -
+     -
+     - 56,163 cells (cures on 68,992); 13.0 mW less
+   * - 18-grade-g1250, layout 2
+     - both levels, first grade budgets
+     - routed, flow gate; sign-off slack and electrical
+     - cluster +15.6, top +44.3; sign-off +23.4 and +63.1
+     - 0
+     - +9.7 and +4.6 at FF; sign-off +9.0 and +8.3
+     -
+     - 0
+     - cluster SLVT 8.4%, top 7.2%
+   * - 18-grade-g1250, layout 3
+     - both levels, second grade budgets
+     - routed, cluster gate
+     - cluster +25.6, top +41.2 (flow report)
+     - 0
+     - cluster +8.5 at FF
+     -
+     - 0
+     -
+   * - 18-grade-g1250, layout 4
+     - both levels, final grade budgets
+     - routed, flow gate; flat timing on the flow's parasitics
+     - cluster +18.9 placed, +20.4 routed; top +65.7 placed, +60.5
+       routed; flat +20.4
+     - 0
+     - +2.5 and +7.5 at FF; flat +7.5
+     -
+     - 0
+     - cluster SLVT 7.5% of 73,992, top 7.6% of 68,448
