@@ -116,3 +116,7 @@ cluster-shares-g1250: $(kvpu_top_g1250_STAMPS)/handoff.done
 	  $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/flow/reports/cluster_shares.tcl \
 	  > $(BUILD)/grade/cluster_shares.log 2>&1 || { tail -n 20 $(BUILD)/grade/cluster_shares.log; exit 1; }
 	cat $(BUILD)/grade/cluster_shares.rpt
+
+# make check-floorplan holds the release's levels; the grade's own checks
+# name theirs, so that no release step builds a grade level
+PNR_CHECKS := $(filter-out %-g1250,$(PNR_CHECKS))
