@@ -483,7 +483,16 @@ pins stay on the north edge in the pin order above.
 The port values are the external shares of the Design plan's budgets at the
 grade's periods, and they count from the mean clock arrival at the port
 registers, as in the release. The timing views give the grade's measured
-clock latency. The reset and scan hookup, the ``lite_phase`` enable of the
+clock latency, 443.7 ps at the top's registers at SS in release 1.2's
+sign-off call.
+
+The grade draws more power and a little more drop than the release. In
+release 1.2's call the sustained workload took 373.69 mW at TT (66.49 mW a
+cluster), against 354.17 mW in the release, with the macros at the
+specification's figures scaled with frequency (2.12 mW for a 256x32 bank,
+5.30 mW for a 256x128 bank). The static drop of both levels added per rail
+is 2.23% on VDD and 2.13% on VSS, against 3%, from the same bump sites
+(runs/19-release-1.2.rst). The reset and scan hookup, the ``lite_phase`` enable of the
 AXI4-Lite master and the bump sites are those of revision A.
 
 ``make handoff`` writes the grade's views beside the release's, into

@@ -15,6 +15,12 @@ made it.
      - Content
      - Call
      - Record
+   * - 1.2
+     - speed grade g1250, the subsystem at 800 ps in the release's outlines
+       and pins
+     - ``make signoff`` at commit 55df1b7 with ``SIGNOFF_LEVELS`` naming
+       both grade levels
+     - runs/18-grade-g1250.rst, runs/19-release-1.2.rst
    * - 1.1
      - ERROR bit 5 as a metal-only ECO of both revisions
      - ``make signoff`` at commit b26f8b4
@@ -130,6 +136,67 @@ Other targets:
        and cost of the cures by class
    * - ``make compare-sdc-release``
      - the release's written constraints against those of release 1.1
+
+Release 1.2
+-----------
+
+Release 1.2 adds speed grade g1250: release 1.1's function, synthesized
+afresh for a ``clk`` period of 800 ps and laid out in the release's fixed
+outlines with every pin where revision A has it (Design plan, Speed grade
+g1250). The release's layouts, constraints and configurations are
+unchanged. Synthesis at the grade's period closed both levels at
+placement, so no other physical means was taken (runs/18-grade-g1250.rst).
+The cluster's port budgets at 800 ps were derived from the top's share of
+the period at the cluster pins, over four layouts. The router's noise cures
+stay on at the grade's top.
+
+One ``make signoff`` call from a clean checkout of commit 55df1b7 signed
+off both grade levels (runs/19-release-1.2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kvpu_cluster-g1250``
+     - ``kvpu_top-g1250``
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - Setup, hold (worst corner)
+     - +24.8 ps, +5.5 ps
+     - +73.9 ps, +6.2 ps (clusters by their views)
+   * - Flat timing at SS / FF
+     -
+     - setup +24.8 ps, hold +8.5 ps; ``rst_n`` +682.3 ps, ``rst_lite_n``
+       +457.8 ps at SS
+   * - Insertion at SS (caps 380, 650, 450 ps)
+     - 246.5 ps (flat)
+     - 493.3 ps (``clk``), 411.7 ps (``clk_lite``)
+   * - Static drop, VDD / VSS
+     - 0.59% / 0.57%
+     - 1.64% / 1.56%; sum 2.23% / 2.13%
+   * - Power, workload at TT
+     - 66.49 mW
+     - 373.69 mW
+   * - Cells, synthesized and routed; SLVT
+     - 67,013 and 73,992; 7.5%
+     - 43,680 and 68,448; 7.6%
+
+The own checks of the call all passed: synthesis at 800 ps, the floorplan,
+SLVT, spare and pin checks, the flow gates, the proofs, flat timing at SS,
+TT and FF in both modes, the scan shift through every chain, the
+four-state reset runs and the drop sum. The release's five DEFs built at
+commit 55df1b7 are byte-identical to those of release 1.1's commit built on
+the same machine. CI passed 32 steps in 3,279 s at commit 91f2890, beside
+the call. ``make handoff`` wrote the grade's views beside the release's
+(Integration notes, Release 1.2).
+
+.. image:: images/kvpu_top_g1250_routed.png
+   :width: 560
+   :alt: the routed grade top, its wires and supply grid over the whole die
+
+The picture is the routed grade top, from release 1.2's layout (``make
+pictures-final-top-g1250``).
 
 Release 1.1
 -----------

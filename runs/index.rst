@@ -383,3 +383,31 @@ runs/08-first-signoff.rst.
      -
      - 0
      - cluster SLVT 7.5% of 73,992, top 7.6% of 68,448
+   * - 19-release-1.2, cluster
+     - cluster at grade g1250
+     - make signoff, whole sign-off
+     - +24.8
+     - 0
+     - +5.5
+     -
+     - 0 (sign-off DRC, 46 windows; router 0)
+     - 67,013 synthesized, 73,992 routed; drop 0.59%
+   * - 19-release-1.2, top
+     - top at grade g1250 with the grade's clusters
+     - make signoff, whole sign-off; flat timing on sign-off's parasitics
+     - +73.9 (clusters by their views); flat +24.8
+     - 0
+     - +6.2; flat +8.5 at FF
+     -
+     - 0 (sign-off DRC, 289 windows; router 0)
+     - 43,680 synthesized, 68,448 routed; drop sum 2.23%
+   * - 19-release-1.2, CI
+     - both levels, all revisions and the grade
+     - make ci, three runs beside the call
+     -
+     -
+     -
+     -
+     -
+     - 32 steps; 31 passed twice (a race, then the mutant netlist), 32
+       passed in 3,279 s at 91f2890
