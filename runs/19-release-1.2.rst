@@ -178,3 +178,38 @@ of them. This is a fault of the sign-off command, not of the design. It is
 not listed in signoff/pending, because the locked pending list holds no
 such row, and it stays open: any CI run may meet it again. The third run
 is the result of the same commit.
+
+Hand-off
+--------
+
+After the call, the same clone built revision B and both ECO revisions
+(``make handoff-revb eco-synth eco-m1 eco-m1-revb``), whose DEFs again
+matched the sums above, and ran ``make handoff``. It wrote the cluster, the
+four top revisions and both grade levels. Every hand-off SDC passed its
+check in a fresh timer session on the hand-off netlist, after the check
+had failed its four bad cases::
+
+   kvpu_cluster/kvpu_cluster_func.sdc: HANDOFF SDC PASS
+   kvpu_cluster/kvpu_cluster_shift.sdc: HANDOFF SDC PASS
+   kvpu_cluster_g1250/kvpu_cluster_func.sdc: HANDOFF SDC PASS
+   kvpu_cluster_g1250/kvpu_cluster_shift.sdc: HANDOFF SDC PASS
+   kvpu_top_a/kvpu_top_func.sdc: HANDOFF SDC PASS
+   kvpu_top_a/kvpu_top_shift.sdc: HANDOFF SDC PASS
+   kvpu_top_b/kvpu_top_func.sdc: HANDOFF SDC PASS
+   kvpu_top_b/kvpu_top_shift.sdc: HANDOFF SDC PASS
+   kvpu_top_a_m1/kvpu_top_func.sdc: HANDOFF SDC PASS
+   kvpu_top_a_m1/kvpu_top_shift.sdc: HANDOFF SDC PASS
+   kvpu_top_b_m1/kvpu_top_func.sdc: HANDOFF SDC PASS
+   kvpu_top_b_m1/kvpu_top_shift.sdc: HANDOFF SDC PASS
+   kvpu_top_g1250/kvpu_top_func.sdc: HANDOFF SDC PASS
+   kvpu_top_g1250/kvpu_top_shift.sdc: HANDOFF SDC PASS
+
+Both grade folders pass ``sha256sum -c MANIFEST.txt``.
+
+Not run
+-------
+
+The release's configurations were not signed off again. Crosstalk and
+glitches were not analyzed. The typical-only SRAM views make every timing,
+power and drop figure that touches the banks an estimate. The sign-off DRC
+covered a fifth of each grade level's windows.
