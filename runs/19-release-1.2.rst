@@ -141,15 +141,16 @@ off again in this release.
 CI
 --
 
-``.ci/run`` was run three times on clean clones with an empty ``HOME``,
-each beside the sign-off call.
+``.ci/run`` was run four times on clean clones with an empty ``HOME``, the
+first three beside the sign-off call and the last alone.
 
 =========== ============ ======= ============================================
 Commit      Whole run    Steps   Result
 =========== ============ ======= ============================================
 55df1b7     2,799 s      32      31 passed; ``gate-top`` failed
 91f2890     3,105 s      32      31 passed; ``bench-top`` failed
-91f2890     3,279 s    32      32 passed
+91f2890     3,279 s      32      32 passed
+3bd152c     2,517 s      32      32 passed, alone
 =========== ============ ======= ============================================
 
 The first failure was the project's. The release's ``gate-top`` step runs

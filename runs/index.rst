@@ -403,11 +403,11 @@ runs/08-first-signoff.rst.
      - 43,680 synthesized, 68,448 routed; drop sum 2.23%
    * - 19-release-1.2, CI
      - both levels, all revisions and the grade
-     - make ci, three runs beside the call
+     - make ci, three runs beside the call and one alone
      -
      -
      -
      -
      -
      - 32 steps; 31 passed twice (a race, then the mutant netlist), 32
-       passed in 3,279 s at 91f2890
+       passed in 3,279 s at 91f2890 and in 2,517 s at 3bd152c alone
