@@ -33,18 +33,23 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # AXI4 port and operation link
-# The release's layout is built to the revision B budgets (AXI4 52% both
-# ways, link inputs 50%), so that revision A leaves the setup slack that the
-# ECO needs on these paths. Sign-off times revision A at 40% in the func
-# mode. The g1250 grade has no revision B and is built to its own 40%.
-set axi_share [dict get {release 0.52 g1250 0.40} $grade]
-set link_input_share [dict get {release 0.50 g1250 0.40} $grade]
+# Revision A is built to the revision B budgets (AXI4 52% both ways, link
+# inputs 50%) in the release and the grade, so that it leaves the setup slack
+# that the ECO needs on these paths. Sign-off times revision A at 40% in the
+# func mode. At the grade the AXI4 paths also keep what the release's pin
+# move took from them (9.3 ps on the inputs, 48.9 ps on the outputs), because
+# the repair leaves little beyond what it is asked for at 800 ps and the ECO
+# can neither resize the clock tree nor change a flop's Vt.
+set axi_share 0.52
+set link_input_share 0.50
+set axi_input_extra [dict get {release 0 g1250 10} $grade]
+set axi_output_extra [dict get {release 0 g1250 50} $grade]
 set outside [at_mean_arrival clk]
 set inputs [get_ports axi_* -filter "direction == input"]
 set outputs [get_ports axi_* -filter "direction == output"]
-set_input_delay {*}$outside -max [expr {$axi_share * $period}] $inputs
+set_input_delay {*}$outside -max [expr {$axi_share * $period + $axi_input_extra}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {$axi_share * $period}] $outputs
+set_output_delay {*}$outside -max [expr {$axi_share * $period + $axi_output_extra}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 set inputs [get_ports op_* -filter "direction == input"]
 set outputs [get_ports op_* -filter "direction == output"]

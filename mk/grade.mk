@@ -50,11 +50,51 @@ drop-sum-g1250:
 	$(MAKE) --no-print-directory drop-sum DROP_BLOCK_REPORT=$(BUILD)/signoff/kvpu_cluster-g1250/report.json \
 	  DROP_TOP_REPORTS=$(BUILD)/signoff/kvpu_top-g1250/report.json
 
+# the top's share of the period at every cluster pin against the cluster's
+# own budget for the port, after the check is seen to fail on release 1.2's
+# shares
+CLUSTER_SHARES_BAD := tests/cases/cluster_shares_bad
+.PHONY: test-cluster-shares check-cluster-shares-g1250
+test-cluster-shares:
+	@mkdir -p $(BUILD)/grade
+	@if python3 scripts/check_cluster_shares.py --shares $(CLUSTER_SHARES_BAD)/shares.tsv \
+	     --sdc $(CLUSTER_SHARES_BAD)/view.sdc > $(BUILD)/grade/cluster_shares_bad.out 2>&1; then \
+	  cat $(BUILD)/grade/cluster_shares_bad.out; echo "FAIL test-cluster-shares: shares over budget passed"; exit 1; fi
+	@grep '^FAIL shares' $(BUILD)/grade/cluster_shares_bad.out > $(BUILD)/grade/cluster_shares_bad.fails || true
+	@diff -u $(CLUSTER_SHARES_BAD)/expected_failures.txt $(BUILD)/grade/cluster_shares_bad.fails \
+	  || { echo "FAIL test-cluster-shares: the check failed otherwise than expected"; exit 1; }
+	@echo "PASS test-cluster-shares: the check failed on $(CLUSTER_SHARES_BAD) as expected"
+
+check-cluster-shares-g1250: test-cluster-shares cluster-shares-g1250
+	python3 scripts/check_cluster_shares.py --shares $(BUILD)/grade/cluster_shares.rpt.tsv \
+	  --sdc $(GRADE_BUILD_CLUSTER)/final/kvpu_cluster_g1250_view.sdc --report $(BUILD)/grade/cluster_shares_check.rpt
+
+# The grade's revision A must leave the ECO the slack that the release's
+# pin move took: port-slack-release on the release's revisions A and B at
+# release 1.2 gave 9.3 ps on the AXI4 inputs, 48.9 ps on the AXI4 outputs
+# and 0.2 ps on the link inputs. The check is first seen to fail on the
+# grade's revision A of release 1.2, laid out at 40%.
+REVB_MARGINS := axi_input=9.3 axi_output=48.9 link_input=0.2
+PORT_SLACK_BAD := tests/cases/port_slack_bad
+.PHONY: test-revb-margin check-revb-margin-g1250
+test-revb-margin:
+	@mkdir -p $(BUILD)/grade
+	@if python3 scripts/check_port_slack.py $(PORT_SLACK_BAD)/port_slack.rpt $(addprefix --margin ,$(REVB_MARGINS)) \
+	     > $(BUILD)/grade/port_slack_bad.out 2>&1; then \
+	  cat $(BUILD)/grade/port_slack_bad.out; echo "FAIL test-revb-margin: slack short of its margin passed"; exit 1; fi
+	@grep '^FAIL port_slack\.' $(BUILD)/grade/port_slack_bad.out > $(BUILD)/grade/port_slack_bad.fails || true
+	@diff -u $(PORT_SLACK_BAD)/expected_failures.txt $(BUILD)/grade/port_slack_bad.fails \
+	  || { echo "FAIL test-revb-margin: the check failed otherwise than expected"; exit 1; }
+	@echo "PASS test-revb-margin: the check failed on $(PORT_SLACK_BAD) as expected"
+
+check-revb-margin-g1250: test-revb-margin port-slack-g1250
+	python3 scripts/check_port_slack.py $(BUILD)/grade/port_slack_g1250.rpt $(addprefix --margin ,$(REVB_MARGINS))
+
 # the layout checks of both grade levels, after the release's are built
 checks-g1250: check-synth-g1250
 	$(MAKE) --no-print-directory check-floorplan-cluster-g1250 check-floorplan-top-g1250 \
 	  check-final-cluster-g1250 check-final-top-g1250 check-spares-cluster-g1250 check-spares-top-g1250 \
-	  check-grade-pins
+	  check-grade-pins check-cluster-shares-g1250 check-revb-margin-g1250
 
 # The release's constraints must read as before the grade's period table:
 # each func and flow SDC of commit SDC_REF and of the working tree, written

@@ -24,6 +24,7 @@ proc late_arrival { pin } {
 }
 
 set groups [dict create]
+set rows {}
 set copies 0
 foreach inst [get_cells -filter "ref_name == kvpu_cluster" *] {
   incr copies
@@ -53,6 +54,7 @@ foreach inst [get_cells -filter "ref_name == kvpu_cluster" *] {
     } else {
       set arrival [expr { $period - $uncertainty - $slack - ([get_property $pin arrival_max] - $clock) }]
     }
+    lappend rows [list $group $direction [get_full_name $pin] $arrival $slack]
     if { ![dict exists $groups $group] } {
       dict set groups $group [list 0 -1e9 1e9 ""]
     }
@@ -77,5 +79,14 @@ foreach group [lsort [dict keys $groups]] {
   lassign [dict get $groups $group] count arrival slack pin
   puts $out [format "%-28s %6d %10.1f %6.1f%% %10.1f  %s" $group $count $arrival \
     [expr { 100.0 * $arrival / $period }] $slack $pin]
+}
+close $out
+
+# every pin's share, for the check against the cluster's budgets
+set out [open $::env(REPORT).tsv w]
+puts $out [format "# period %.1f" $period]
+foreach row $rows {
+  lassign $row group direction pin arrival slack
+  puts $out [format "%s\t%s\t%s\t%.1f\t%.1f" $group $direction $pin $arrival $slack]
 }
 close $out
