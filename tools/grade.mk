@@ -60,6 +60,9 @@ kvpu_top_g1250_LAYOUT_FILES += $(KVPU_ROOT)/flow/kvpu_top/config.mk $(wildcard $
   $(GRADE_CLUSTER_FINAL)/kvpu_cluster_g1250_slow.lib $(GRADE_CLUSTER_FINAL)/kvpu_cluster_g1250_fast.lib
 kvpu_top_g1250_LAYOUT_FILES := $(filter-out $(addprefix $(KVPU_ROOT)/flow/kvpu_top/,pictures.tcl spine_route.tcl func_timing.tcl), \
   $(kvpu_top_g1250_LAYOUT_FILES))
+# the cluster budgets that the top's repairs hold
+kvpu_top_g1250_LAYOUT_FILES += $(GRADE_CLUSTER_FINAL)/kvpu_cluster_g1250_view.sdc \
+  $(kvpu_cluster_g1250_REPORTS)/5_grt_clock.rpt
 kvpu_top_g1250_CTS_FILES += $(sort $(wildcard $(KVPU_ROOT)/flow/kvpu_top/cts/*.tcl $(KVPU_ROOT)/flow/kvpu_top/cts/*.mk))
 kvpu_top_g1250_ROUTE_FILES += $(sort $(wildcard $(KVPU_ROOT)/flow/kvpu_top/route/*.tcl $(KVPU_ROOT)/flow/kvpu_top/route/*.mk))
 $(kvpu_top_g1250_STAMPS)/floorplan.hash: $(TOP_AXI_PIN_ORDER) $(kvpu_cluster_g1250_STAMPS)/handoff.done
@@ -116,6 +119,36 @@ cluster-shares-g1250: $(kvpu_top_g1250_STAMPS)/handoff.done
 	  $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/flow/reports/cluster_shares.tcl \
 	  > $(BUILD)/grade/cluster_shares.log 2>&1 || { tail -n 20 $(BUILD)/grade/cluster_shares.log; exit 1; }
 	cat $(BUILD)/grade/cluster_shares.rpt
+
+# AXI4 and link port slack by class at revision B's budgets: on the grade's
+# routed revision A, and on the release's two revisions, whose difference is
+# what the release's pin move cost
+PORT_SLACK_DIR = $(BUILD)/grade
+PORT_SLACK_RUN = $(PNR_EXE) -exit -no_init -threads 4 $(KVPU_ROOT)/scripts/port_slack.tcl
+.PHONY: port-slack-g1250 port-slack-release
+port-slack-g1250: export KVPU_GRADE := $(GRADE)
+port-slack-g1250: $(kvpu_top_g1250_STAMPS)/handoff.done
+	@mkdir -p $(PORT_SLACK_DIR)
+	PORT_LIBS="$$($(kvpu_top_g1250_ORFS_FINAL) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	PORT_DB=$(kvpu_top_g1250_RESULTS)/6_final.odb PORT_SPEF=$(kvpu_top_g1250_FINAL)/kvpu_top_g1250.spef \
+	PORT_SDC=$(KVPU_ROOT)/constraints/kvpu_top_revb_func.sdc PORT_REPORT=$(PORT_SLACK_DIR)/port_slack_g1250.rpt \
+	  $(PORT_SLACK_RUN) > $(PORT_SLACK_DIR)/port_slack_g1250.log 2>&1 \
+	  || { tail -n 20 $(PORT_SLACK_DIR)/port_slack_g1250.log; exit 1; }
+	cat $(PORT_SLACK_DIR)/port_slack_g1250.rpt
+
+port-slack-release: $(kvpu_top_STAMPS)/handoff.done $(KVPU_ROOT)/build/kvpu_top_revb/stamps/handoff.done
+	@mkdir -p $(PORT_SLACK_DIR)
+	libs="$$($(kvpu_top_ORFS_FINAL) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+	for rev in a b; do \
+	  if [ $$rev = a ]; then db=$(kvpu_top_RESULTS)/6_final.odb; spef=$(kvpu_top_FINAL)/kvpu_top.spef; \
+	  else db=$(REVB_RESULTS)/6_final.odb; spef=$(REVB_FINAL)/kvpu_top.spef; fi; \
+	  PORT_LIBS="$$libs" PORT_DB=$$db PORT_SPEF=$$spef PORT_SDC=$(KVPU_ROOT)/constraints/kvpu_top_revb_func.sdc \
+	  PORT_REPORT=$(PORT_SLACK_DIR)/port_slack_release_$$rev.rpt \
+	    $(PORT_SLACK_RUN) > $(PORT_SLACK_DIR)/port_slack_release_$$rev.log 2>&1 \
+	    || { tail -n 20 $(PORT_SLACK_DIR)/port_slack_release_$$rev.log; exit 1; }; \
+	done
+	paste $(PORT_SLACK_DIR)/port_slack_release_a.rpt $(PORT_SLACK_DIR)/port_slack_release_b.rpt \
+	  | awk '{ printf "%-12s A %8.1f  B %8.1f  cost %6.1f ps\n", $$1, $$2, $$7, $$2 - $$7 }'
 
 # make check-floorplan holds the release's levels; the grade's own checks
 # name theirs, so that no release step builds a grade level
