@@ -37,14 +37,13 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # latest arrival at the cluster pins in the grade's first three layouts, plus 90 ps for an edge that
 # the router's coupling estimate reports as slowed (half its worst edge of 170 ps, and the first
 # cell's slower response); an output's is the top's share of its paths. Each has up to 4% more, as
-# much as the top's own layout moved between runs. At release 1.3 smem_rsp_ready and status_error
-# took the top's share in release 1.2 plus 4%, 71.7% and 61.5% there against 70% and 50%. A
-# chain wire between two clusters gets what scan_out and scan_in leave together beyond one period,
-# about 300 ps. The top's flow holds its side of every cluster pin to these shares.
+# much as the top's own layout moved between runs. The scan ports take 72% in and 66% out, so
+# that a chain wire between two clusters gets what the two leave together beyond one period, about
+# 300 ps. The top's flow holds its side of every cluster pin to these shares.
 set wider_shares [dict get {
   release {}
   g1250 {input {op_* 0.65 smem_req_ready 0.53 smem_rsp_* 0.69 scan_in* 0.72}
-         output {op_ready 0.72 smem_rsp_ready 0.76 smem_req_valid 0.59 status_error 0.66 scan_out* 0.66}}
+         output {op_ready 0.72 smem_rsp_ready 0.70 smem_req_valid 0.59 scan_out* 0.66}}
 } $grade]
 foreach {direction shares} $wider_shares {
   foreach {pattern share} $shares {

@@ -21,18 +21,8 @@ vars = { KVPU_GRADE = "g1250" }
 # cluster port budgets at 800 ps: the top's share of the period at the
 # cluster pins in the grade's first three layouts, inputs with 90 ps for a
 # slowed edge, and up to 4% for the top's layout moving between runs (Design
-# plan, Speed grade g1250); smem_rsp_ready, status_error and the scan chains
-# as widened at release 1.3; the first entry that matches binds
-[[timing.port]]
-name = ["smem_rsp_ready"]
-modes = ["func"]
-output_pct = [0.0, 76.0]
-
-[[timing.port]]
-name = ["status_error"]
-modes = ["func"]
-output_pct = [0.0, 66.0]
-
+# plan, Speed grade g1250); the scan chains as widened at release 1.3; the
+# first entry that matches binds
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
