@@ -6,8 +6,11 @@
 GATE_DIR ?= $(BUILD)/gate
 GATE_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) $(KVPU_ROOT)/scripts/flow_gate.tcl
 
+# The reports are named one by one, because a pattern on kvpu_cluster would
+# also take the grade's kvpu_cluster_g1250 reports from the same folder.
 # $(1) level, $(2) short name
 define gate_level
+GATE_REPORTS_$(1) = $$(foreach corner,slow fast,$$(foreach mode,func shift,$$(GATE_DIR)/$(1)_$$(corner)_$$(mode).rpt))
 .PHONY: flow-gate-$(2)
 flow-gate-$(2): $$($(1)_STAMPS)/handoff.done
 	@mkdir -p $$(GATE_DIR)
@@ -27,7 +30,7 @@ flow-gate-$(2): $$($(1)_STAMPS)/handoff.done
 	  else grep -q "nothing to repair" $$($(1)_WORK)/logs/eco/hold_$$$$mode.log || status=1; fi; \
 	done; \
 	$$(FLOW_PYTHON) $$(KVPU_ROOT)/scripts/flow_judge.py --level $(1) --drc $$($(1)_REPORTS)/5_route_drc.rpt $$$$eco \
-	  $$(GATE_DIR)/$(1)_*_*.rpt || status=1; \
+	  $$(GATE_REPORTS_$(1)) || status=1; \
 	exit $$$$status
 endef
 
