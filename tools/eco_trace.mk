@@ -1,8 +1,10 @@
 # port and reset traces of the patched testbench on one top netlist, for the
 # ECO's trace comparison (mk/eco_trace.mk)
 
-ECO_TRACE_CELLS = $(ASAP7_CELL_SOURCES) $(abspath $(ECO_TRACE_DIR))/cells/asap7_L.v \
-  $(abspath $(ECO_TRACE_DIR))/cells/asap7_SL.v $(addprefix $(abspath $(ECO_SRC))/,$(GATESIM_MODELS))
+# Each revision writes its own copy of the renamed cell models, so that the
+# comparisons of both revisions can run at once.
+ECO_TRACE_CELLS = $(ASAP7_CELL_SOURCES) $(abspath $(GATESIM_DIR))/cells/asap7_L.v \
+  $(abspath $(GATESIM_DIR))/cells/asap7_SL.v $(addprefix $(abspath $(ECO_SRC))/,$(GATESIM_MODELS))
 
 # A run counts when it reaches the testbench's own end, with or without failed
 # checks, since the released netlist must fail the patched drop and lite
@@ -42,7 +44,8 @@ endef
 
 .PHONY: eco-traces-a-release eco-traces-a-eco eco-traces-b-release eco-traces-b-eco
 
-eco-traces-a-release eco-traces-a-eco eco-traces-b-release eco-traces-b-eco: GATESIM_DIR = $(ECO_TRACE_DIR)
+eco-traces-a-release eco-traces-a-eco: GATESIM_DIR = $(ECO_TRACE_DIR)/a
+eco-traces-b-release eco-traces-b-eco: GATESIM_DIR = $(ECO_TRACE_DIR)/b
 
 eco-traces-a-release: eco-cases
 	@$(call eco_traces,a/release,$(ECO_TRACE_A_RELEASE))
