@@ -34,6 +34,12 @@ comma := ,
 ci:
 	bash scripts/ci.sh
 
+# the order, overlap and verdicts of make ci, with stand-ins that sleep in
+# place of make and the sign-off command
+.PHONY: test-ci-schedule
+test-ci-schedule:
+	python3 tests/ci_schedule/check_schedule.py
+
 signoff:
 	bash scripts/signoff.sh
 
