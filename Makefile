@@ -35,7 +35,8 @@ ci:
 	bash scripts/ci.sh
 
 # the order, overlap and verdicts of make ci, with stand-ins that sleep in
-# place of make and the sign-off command
+# place of make and the sign-off command, after the check is seen to fail on
+# the schedule of tests/cases/ci_schedule_bad
 .PHONY: test-ci-schedule
 test-ci-schedule:
 	python3 tests/ci_schedule/check_schedule.py

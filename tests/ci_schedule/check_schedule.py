@@ -58,10 +58,11 @@ RELEASE_TOP_READERS = ["gate-top", "early-top", "equiv-top", "gatesim", "flow-re
 failures = []
 
 
-def check(condition, text):
+def check(condition, text, found=None):
+    found = failures if found is None else found
     print("%s %s" % ("PASS" if condition else "FAIL", text))
     if not condition:
-        failures.append(text)
+        found.append(text)
 
 
 def phony_graph(path):
@@ -83,10 +84,14 @@ def phony_graph(path):
         json.dump(graph, handle)
 
 
-def run_ci(work, name, scale, **stub):
+def run_ci(work, name, scale, script=None, **stub):
     folder = os.path.join(work, name)
     os.makedirs(os.path.join(folder, "scripts"))
-    shutil.copy(os.path.join(ROOT, "scripts", "ci.sh"), os.path.join(folder, "scripts", "ci.sh"))
+    if script is None:
+        shutil.copy(os.path.join(ROOT, "scripts", "ci.sh"), os.path.join(folder, "scripts", "ci.sh"))
+    else:
+        with open(os.path.join(folder, "scripts", "ci.sh"), "w") as handle:
+            handle.write(script)
     env = dict(os.environ, PATH=HERE + os.pathsep + os.environ["PATH"], CI_STUB_SCALE=str(scale),
                CI_STUB_GRAPH=os.path.join(work, "graph.json"), CI_STUB_LOG=os.path.join(folder, "stub.log"))
     env.update(("CI_STUB_" + key.upper(), value) for key, value in stub.items())
@@ -122,8 +127,11 @@ def overlaps(first, second):
     return first[1] < second[2] and second[1] < first[2]
 
 
-def check_passing(work):
-    code, output, times, intervals = run_ci(work, "pass", SCALE)
+def check_passing(work, label="passing run", script=None, found=None):
+    def check(condition, text):
+        globals()["check"](condition, text.replace("passing run", label), found)
+
+    code, output, times, intervals = run_ci(work, label.replace(" ", "-"), SCALE, script)
     steps = [name for name in times if name != "whole run"]
     check(code == 0, "passing run: ci.sh exits 0 (exit %s)" % code)
     check(output.rstrip().endswith("\n%d passed, 0 failed" % len(steps)),
@@ -203,9 +211,23 @@ def check_lost_status(work):
     check(times["equiv-revb"][2] == "pass", "lost status: equiv-revb, which waits for it, still runs")
 
 
+def check_bad_case(work):
+    """The schedule check must fail on ci.sh edited by the bad case's sed script."""
+    case = os.path.join(ROOT, "tests", "cases", "ci_schedule_bad")
+    script = subprocess.run(["sed", "-f", os.path.join(case, "races.sed"), os.path.join(ROOT, "scripts", "ci.sh")],
+                            capture_output=True, text=True, check=True).stdout
+    found = []
+    check_passing(work, "bad schedule", script, found)
+    expected = [line.split(" ", 1)[1] for line in open(os.path.join(case, "expected_failures.txt")).read().splitlines()]
+    missing = [line for line in expected if line not in found]
+    check(not missing, "the check failed on %s with each expected failure%s" % (
+        os.path.relpath(case, ROOT), "".join("\n     missing: " + line for line in missing)))
+
+
 def main():
     work = tempfile.mkdtemp(prefix="ci_schedule.")
     phony_graph(os.path.join(work, "graph.json"))
+    check_bad_case(work)
     check_passing(work)
     check_failing_layout(work)
     check_failing_check(work)
