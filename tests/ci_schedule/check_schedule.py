@@ -11,7 +11,7 @@ import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-# stub seconds a real second: finer for the passing run, whose times are shown
+# stub seconds for one second of the real run, finer where the times are printed
 SCALE = 1 / 20
 FAILURE_SCALE = 1 / 60
 TIME_LIMIT = 900
@@ -128,31 +128,31 @@ def overlaps(first, second):
 
 
 def check_passing(work, label="passing run", script=None, found=None):
-    def check(condition, text):
-        globals()["check"](condition, text.replace("passing run", label), found)
+    def expect(condition, text):
+        check(condition, text.replace("passing run", label), found)
 
     code, output, times, intervals = run_ci(work, label.replace(" ", "-"), SCALE, script)
     steps = [name for name in times if name != "whole run"]
-    check(code == 0, "passing run: ci.sh exits 0 (exit %s)" % code)
-    check(output.rstrip().endswith("\n%d passed, 0 failed" % len(steps)),
+    expect(code == 0, "passing run: ci.sh exits 0 (exit %s)" % code)
+    expect(output.rstrip().endswith("\n%d passed, 0 failed" % len(steps)),
           "passing run: ends with '%d passed, 0 failed'" % len(steps))
-    check(all(times[name][2] == "pass" for name in steps), "passing run: every step in times.txt passed")
-    check(all(("PASS %s (" % name) in output for name in steps), "passing run: a PASS line for every step")
+    expect(all(times[name][2] == "pass" for name in steps), "passing run: every step in times.txt passed")
+    expect(all(("PASS %s (" % name) in output for name in steps), "passing run: a PASS line for every step")
 
     by_target = {}
     for interval in intervals:
         by_target.setdefault(interval[0], []).append(interval)
     twice = sorted(target for target, runs in by_target.items() if target not in OVERLAP_ALLOWED
                    and any(overlaps(a, b) for i, a in enumerate(runs) for b in runs[i + 1:]))
-    check(not twice, "passing run: no target runs twice at once%s" % (" (%s)" % ", ".join(twice) if twice else ""))
-    check(len(by_target.get("test-spares", [])) == 1, "passing run: the spare-cell bad case runs once")
+    expect(not twice, "passing run: no target runs twice at once%s" % (" (%s)" % ", ".join(twice) if twice else ""))
+    expect(len(by_target.get("test-spares", [])) == 1, "passing run: the spare-cell bad case runs once")
     for before, after in ORDER:
         ok = before in by_target and after in by_target and \
             max(end for _, _, end in by_target[before]) <= min(start for _, start, _ in by_target[after])
-        check(ok, "passing run: %s ends before %s starts" % (before, after))
+        expect(ok, "passing run: %s ends before %s starts" % (before, after))
     for first, second in TOGETHER:
         ok = any(overlaps(a, b) for a in by_target.get(first, []) for b in by_target.get(second, []))
-        check(ok, "passing run: %s and %s run side by side" % (first, second))
+        expect(ok, "passing run: %s and %s run side by side" % (first, second))
 
     threads = {}
     for line in open(os.path.join(HERE, "durations.txt")):
@@ -167,7 +167,7 @@ def check_passing(work, label="passing run", script=None, found=None):
         load = sum(threads.get(target, 1) for target in running)
         peak_threads = max(peak_threads, load)
         thread_time += load * (end - start)
-    check(peak_layouts <= 2, "passing run: at most two layouts at once (%d)" % peak_layouts)
+    expect(peak_layouts <= 2, "passing run: at most two layouts at once (%d)" % peak_layouts)
     span = edges[-1] - edges[0]
     print("     stub run %d s, %.0f s at the real scale; nominal threads %.1f on average, %d at the peak" % (
         times["whole run"], span / SCALE, thread_time / span, peak_threads))
