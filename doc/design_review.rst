@@ -399,3 +399,67 @@ review found in it. runs/18-grade-g1250.rst holds the figures.
        grade keeps release 1.0.1's pins.
      - ``make check-grade-pins``; the reset wires' slack in ``make
        flat-timing-g1250``
+
+Release 1.3 review
+------------------
+
+Revision B at the grade was read as the release's ECO applied to the grade's
+routed revision A, and release 1.2 was read again for what that ECO cannot
+change. runs/20-revb-g1250.rst holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - B1
+     - At 52% an AXI4 path has 360 ps inside after the 24.0 ps uncertainty.
+       Release 1.2's grade top, laid out at 40%, had -10.1 ps on the AXI4
+       inputs and -5.7 ps on the outputs at revision B's budgets after
+       routing, and the ECO can neither resize the clock tree nor change a
+       flop's Vt to recover it.
+     - high
+     - The grade's revision A is laid out at revision B's budgets, with the
+       AXI4 inputs and outputs keeping 10 and 50 ps more, what the
+       release's pin move took from them (9.3 and 48.9 ps). It is accepted
+       only when each class keeps that margin after routing.
+     - ``make check-revb-margin-g1250`` (its bad case: release 1.2's grade
+       top, ``make test-revb-margin``); the sign-off command on
+       ``kvpu_top-revb-g1250``
+   * - B2
+     - The grade cluster's output budgets were not held at the top.
+       smem_rsp_ready took 71.7% against 70% and status_error 61.5%
+       against 50%, so a cluster that used its whole share would leave the
+       flat paths at -13.6 and -92 ps while each level passed its own
+       sign-off, and revision B's ECO cannot touch the clusters.
+     - medium
+     - The grade top's repairs time each cluster arc at the delay that the
+       cluster's budget leaves it, in place of the view's own, so the top
+       keeps its side. The scan ports, whose chains run from one cluster
+       to the next, are re-derived to 72% in and 66% out, and the cluster
+       is closed to them.
+     - ``make check-cluster-shares-g1250`` (its bad case: release 1.2's
+       shares, ``make test-cluster-shares``); flat timing of both grade
+       tops
+   * - B3
+     - A revision B configuration without its own [frozen] table checks
+       neither the 4,000-cell bound nor the frozen clock tree, the
+       untouched clusters and the outline, and the release's table would
+       compare with a revision A synthesized apart.
+     - medium
+     - ``kvpu_top-revb-g1250`` has its own [frozen] table on the rebuilt
+       grade revision A top and proves equivalence against the patched
+       RTL's netlist. Its revision B budgets stay shares of the period.
+     - The frozen check of ``kvpu_top-revb-g1250``, with cells added and
+       moved against 4,000
+   * - B4
+     - The design plan's budget derivation gave the release's setup
+       uncertainty as 25.4 ps, its grade table 25.5 ps.
+     - low
+     - Both give 25.5 ps, 3% of 847 ps rounded up to 0.1 ps as the
+       constraints write it.
+     - None beyond the constraints' own figure

@@ -159,7 +159,8 @@ grade_chain() {
   # the pin check reads the release's routed cluster and top
   wait_for flow-top release
   background gate-top-g1250 make -o test-spares flow-gate-top-g1250 check-floorplan-top-g1250 check-final-top-g1250 \
-    check-spares-top-g1250 check-grade-pins
+    check-spares-top-g1250 check-grade-pins \
+    check-cluster-shares-g1250 check-revb-margin-g1250
 
   # the grade's revision B takes its pin places from the release's
   wait_for flow-revb release
