@@ -123,6 +123,9 @@ if { [llength $port_buffers] } {
   remove_buffers {*}$port_buffers
 }
 
+# the pin move before any repair, for the path report of the stage
+write_db $::env(ECO_PINMOVE_DB)
+
 # The new wires are repaired for slew, capacitance and length on placement
 # estimates, which read other nets worse than their extracted wires do, so
 # every other net is held here. Setup and hold are repaired afterwards on
