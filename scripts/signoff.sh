@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 cores=${SIGNOFF_CORES:-8}
 # SIGNOFF_LEVELS names the configurations to sign off, all by default; the
 # layouts that they read are built in any case
-all_levels="kvpu_cluster kvpu_top kvpu_top_revb kvpu_top_m1 kvpu_top_revb_m1 kvpu_cluster_g1250 kvpu_top_g1250"
+all_levels="kvpu_cluster kvpu_top kvpu_top_revb kvpu_top_m1 kvpu_top_revb_m1 kvpu_cluster_g1250 kvpu_top_g1250 kvpu_top_revb_g1250"
 levels=${SIGNOFF_LEVELS:-$all_levels}
 for level in $levels; do
   [[ " $all_levels " == *" $level "* ]] || { echo "unknown level $level (known: $all_levels)"; exit 2; }
@@ -21,9 +21,11 @@ for level in $levels; do
     levels="kvpu_cluster $levels"
   fi
 done
-if [[ " $levels " == *" kvpu_top_g1250 "* && " $levels " != *" kvpu_cluster_g1250 "* ]]; then
-  levels="${levels/kvpu_top_g1250/kvpu_cluster_g1250 kvpu_top_g1250}"
-fi
+for top in kvpu_top_g1250 kvpu_top_revb_g1250; do
+  if [[ " $levels " == *" $top "* && " $levels " != *" kvpu_cluster_g1250 "* ]]; then
+    levels="${levels/$top/kvpu_cluster_g1250 $top}"
+  fi
+done
 echo "levels: $levels"
 wanted() {
   [[ " $levels " == *" $1 "* ]]
@@ -100,7 +102,7 @@ fi
 
 # revision B: the ECO on revision A's routed top, its own checks against
 # revision A, its proof against the RTL, then its sign-off
-if wanted kvpu_top_revb || wanted kvpu_top_revb_m1; then
+if wanted kvpu_top_revb || wanted kvpu_top_revb_m1 || wanted kvpu_top_revb_g1250; then
   step flow-revb make handoff-revb
 fi
 if wanted kvpu_top_revb; then
@@ -133,7 +135,7 @@ fi
 # the g1250 grade: both levels from the patched sources at 800 ps in the
 # release's outlines, the cluster first since the top reads its views; the
 # pin check compares them with the release's layouts built above
-if wanted kvpu_cluster_g1250 || wanted kvpu_top_g1250; then
+if wanted kvpu_cluster_g1250 || wanted kvpu_top_g1250 || wanted kvpu_top_revb_g1250; then
   wanted kvpu_top_m1 || wanted kvpu_top_revb_m1 || step eco-sources-g1250 make eco-cases
   step flow-cluster-g1250 make synth-cluster-g1250 synth-top-g1250 check-synth-g1250 handoff-cluster-g1250
 fi
@@ -149,6 +151,22 @@ if wanted kvpu_top_g1250; then
   step flat-timing-g1250 make flat-timing-g1250 GRADE_FLAT_SIGNOFF=1
   step gatesim-g1250 make gatesim-g1250
   step drop-sum-g1250 make drop-sum-g1250
+fi
+
+# revision B of the grade: the ECO on the grade's routed revision A top,
+# its checks against that top and the release's revision B, its proof
+# against the patched RTL, then its sign-off
+if wanted kvpu_top_revb_g1250; then
+  wanted kvpu_top_g1250 || step flow-top-g1250 make handoff-top-g1250
+  step flow-revb-g1250 make handoff-revb-g1250
+  step checks-revb-g1250 make test-revb-g1250-checks check-final-revb-g1250 check-spares-revb-g1250 cluster-instances-revb-g1250 \
+    axi-pins-revb-g1250 revb-pins-g1250
+  step equiv-revb-g1250 make equiv-revb-g1250
+  verdict kvpu_top_revb_g1250
+  step flat-timing-revb-g1250 make flat-timing-revb-g1250 GRADE_REVB_FLAT_SIGNOFF=1
+  step gatesim-revb-g1250 make gatesim-revb-g1250
+  step latency-revb-g1250 make trace-compare-revb-g1250
+  step drop-sum-revb-g1250 make drop-sum-revb-g1250
 fi
 
 # own checks on the signed-off netlists and parasitics, with the cluster's
