@@ -1,6 +1,6 @@
 # hand-off views of the cluster and of each top revision, and of both levels
-# of the speed grade, from the final views and databases of the levels,
-# which must be built first
+# and revision B of the speed grade, from the final views and databases of
+# the levels, which must be built first
 
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -8,7 +8,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_KIT = $(HANDOFF_WORK)/kit.sh
 HANDOFF_TIMER ?= openroad
-HANDOFF_REVISIONS ?= a b a_m1 b_m1 g1250
+HANDOFF_REVISIONS ?= a b a_m1 b_m1 g1250 b_g1250
 HANDOFF_MODES = func shift
 
 # cluster
@@ -60,6 +60,16 @@ HANDOFF_TOP_SDC_func_g1250 ?= $(HANDOFF_TOP_SDC_func_a)
 HANDOFF_TOP_SDC_shift_g1250 ?= $(HANDOFF_TOP_SDC_shift_a)
 HANDOFF_TOP_VIEW_SDC_g1250 ?= $(HANDOFF_TOP_VIEW_SDC_a)
 HANDOFF_TOP_TITLE_g1250 = kvpu_top speed grade g1250
+
+# revision B of the speed grade, the ECO on the grade's revision A
+HANDOFF_TOP_WORK_b_g1250 ?= $(BUILD)/kvpu_top_revb_g1250
+HANDOFF_TOP_STEM_b_g1250 = kvpu_top_g1250
+HANDOFF_TOP_CLUSTER_b_g1250 = $(HANDOFF_GRADE_CLUSTER)
+HANDOFF_TOP_GRADE_b_g1250 = g1250
+HANDOFF_TOP_SDC_func_b_g1250 ?= $(HANDOFF_TOP_SDC_func_b)
+HANDOFF_TOP_SDC_shift_b_g1250 ?= $(HANDOFF_TOP_SDC_shift_b)
+HANDOFF_TOP_VIEW_SDC_b_g1250 ?= $(HANDOFF_TOP_VIEW_SDC_g1250)
+HANDOFF_TOP_TITLE_b_g1250 = kvpu_top revision B speed grade g1250
 
 # the views of the cluster that revision $(1) instantiates
 handoff_top_macro_lefs = $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef $(HANDOFF_TOP_CLUSTER_$(1))/kvpu_cluster.lef
