@@ -1,5 +1,4 @@
-# worst setup paths of the revision B top by class: AXI4 inputs, AXI4
-# outputs, the operation link and the rest
+# worst paths of a revision B top by class of port
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
