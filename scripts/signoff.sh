@@ -159,8 +159,8 @@ fi
 if wanted kvpu_top_revb_g1250; then
   wanted kvpu_top_g1250 || step flow-top-g1250 make handoff-top-g1250
   step flow-revb-g1250 make handoff-revb-g1250
-  step checks-revb-g1250 make test-revb-g1250-checks check-final-revb-g1250 check-spares-revb-g1250 cluster-instances-revb-g1250 \
-    axi-pins-revb-g1250 revb-pins-g1250
+  step checks-revb-g1250 make test-revb-g1250-checks check-final-revb-g1250 check-spares-revb-g1250 \
+    cluster-instances-revb-g1250 axi-pins-revb-g1250 revb-pins-g1250
   step equiv-revb-g1250 make equiv-revb-g1250
   verdict kvpu_top_revb_g1250
   step flat-timing-revb-g1250 make flat-timing-revb-g1250 GRADE_REVB_FLAT_SIGNOFF=1
