@@ -95,6 +95,17 @@ pictures-floorplan-revb: $(REVB_STAMPS)/handoff.done
 	klayout -b -rd source=$(REVB_REPORTS)/pictures/floorplan.png -rd target=doc/images/kvpu_top_revb_floorplan.png \
 	  -rd width=$(DOC_PICTURE_WIDTH) -r flow/scripts/scale_picture.py
 
+# the routed revision B top of the grade, scaled into doc/images
+.PHONY: pictures-routed-revb-g1250
+pictures-routed-revb-g1250: $(KVPU_ROOT)/build/kvpu_top_revb_g1250/stamps/handoff.done
+	mkdir -p $(BUILD)/kvpu_top_revb_g1250/pictures
+	LAYOUT_LEFS="$$($(kvpu_top_g1250_ORFS_FINAL) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	LAYOUT_DEF=$(BUILD)/kvpu_top_revb_g1250/final/kvpu_top_g1250.def \
+	LAYOUT_PICTURE=$(BUILD)/kvpu_top_revb_g1250/pictures/routed.png \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init $(KVPU_ROOT)/flow/pictures/routed.tcl
+	klayout -b -rd source=$(BUILD)/kvpu_top_revb_g1250/pictures/routed.png \
+	  -rd target=doc/images/kvpu_top_revb_g1250_routed.png -rd width=$(DOC_PICTURE_WIDTH) -r flow/scripts/scale_picture.py
+
 # the die windows that the sign-off DRC runs covered, by level, after the
 # script is seen to fail on a run whose window it cannot place
 DRC_WINDOWS_BAD := tests/cases/drc_windows_bad

@@ -7,7 +7,8 @@ delivered in two revisions. Revision A has the AXI4 system port on the north
 edge, and revision B, made by ECO from revision A, has it on the west edge
 next to the SoC's DMA fabric. The two revisions are otherwise the same, and
 the cluster views serve both. Release 1.2 adds the speed grade g1250, which
-takes revision A's site at a shorter ``clk`` period. The behaviour of every
+takes revision A's site at a shorter ``clk`` period, and release 1.3 the
+grade in revision B's site. The behaviour of every
 port is defined in the Interface specification, and the floorplan, clocking
 and budgets in the Design plan.
 
@@ -452,8 +453,8 @@ place of 847 ps. It drops into revision A's site. The die, the cluster's
 outline and every pin of both levels, supply pins included, keep their
 direction, layer, shape, position and orientation, which ``make
 check-grade-pins`` verifies on the grade's cluster abstract and top layout
-against the release's. Revision B is not offered at the grade, and the AXI4
-pins stay on the north edge in the pin order above.
+against the release's. Its AXI4 pins stay on the north edge in the pin
+order above. Revision B of the grade came with release 1.3 (below).
 
 .. list-table::
    :header-rows: 1
@@ -535,3 +536,58 @@ models, and its SDC files are resolved at the grade's periods and pass the
 same stand-alone check as the release's. The views of the two clusters are
 not interchangeable, because their netlists differ and every SDC names
 registers of the netlist in its own folder.
+
+Release 1.3: revision B at speed grade g1250
+--------------------------------------------
+
+Release 1.3 adds the grade in revision B's site. It is made from the
+grade's routed revision A top by the same ECO as the release's revision B,
+with the grade's clusters. Each grade top goes with one floorplan revision
+of the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SoC floorplan
+     - Release (847 ps)
+     - Grade g1250 (800 ps)
+   * - Revision A (AXI4 on the north edge)
+     - ``kvpu_top_a``
+     - ``kvpu_top_g1250``
+   * - Revision B (AXI4 on the west edge)
+     - ``kvpu_top_b``
+     - ``kvpu_top_b_g1250``
+
+The grade's revision B has its AXI4 pins on the west edge on M4, in the DMA
+fabric's order, each at exactly the place that it has in the release's
+revision B, so it drops into the same site. Every other pin, the outline,
+the clock tree and the clusters stay as in the grade's revision A. Its
+budgets are revision B's shares at the grade's period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Derivation
+     - Value
+   * - AXI4 system port, in and out
+     - 52% of ``clk``
+     - 416 ps
+   * - Operation link inputs (``op_valid``, ``op_data``)
+     - 50% of ``clk``
+     - 400 ps
+   * - ``op_ready``
+     - 40% of ``clk``
+     - 320 ps
+   * - AXI4-Lite port; ``lite_phase``
+     - 45% of ``clk_lite``; 45% of ``clk``
+     - 720 ps; 360 ps
+
+``make handoff`` writes its views into ``kvpu_top_b_g1250``, with the
+files, Liberty names and stand-alone SDC check of the other folders. The
+grade's cluster views serve both grade tops. At release 1.3 the grade
+cluster's scan ports take 72% of the period outside as inputs and 66% as
+outputs in func mode, and the grade top holds its side of every cluster pin
+to the cluster's budgets, which ``make check-cluster-shares-g1250`` checks
+on the routed top.
+

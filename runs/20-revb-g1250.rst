@@ -1,0 +1,133 @@
+Revision B at grade g1250
+=========================
+
+Release 1.3 delivers revision B at the grade, made as the release makes it:
+the release's ECO applied to the grade's routed revision A top, with the
+grade's clusters (Design plan, Revision B at the grade). Before the grade's
+revision A was laid out again, the grade cluster's budgets were made to
+hold at the top, because the ECO cannot touch the clusters. All layout runs
+were made on this machine at 8 threads.
+
+Cluster budgets held at the top
+-------------------------------
+
+At release 1.2 the grade top took more of the period at four cluster pin
+groups than the cluster's budgets left it. The share report of this
+release, run on release 1.2's layout, found the two groups that the plan's
+review named and the two scan groups as well:
+
+=================== ========== ============= ================
+Group               Budget     Top's share   Short by
+=================== ========== ============= ================
+smem_rsp_ready out  70%        71.7%         13.8 ps
+status_error out    50%        61.5%         92.2 ps
+scan_in in          50%        59.9%         78.8 ps
+scan_out out        50%        69.1%         153.1 ps
+=================== ========== ============= ================
+
+The cause was in the top's flow. Its repairs timed each path through a
+cluster pin with the cluster view's own delay, which is well inside the
+cluster's budget, so the repair stopped as soon as the whole path met the
+period and the top's part grew into whatever the cluster left. Widening a
+budget after each layout only moved the point where it stopped.
+
+The fix holds the top's side in its own flow. In each stage of the grade
+top that repairs (global placement, placement repair, the tree, global
+route), ``flow/kvpu_top/cluster_budgets.tcl`` replaces every clocked arc of
+the four cluster instances (1,536 of them; 39 unread ``op_data`` inputs
+have none) with the delay that the cluster's budget leaves it, read from
+the cluster's hand-off SDC, with an 8 ps margin. The scan groups could not
+be held at 50% and 50% by any layout, because a chain wire between two
+clusters then has only the uncertainty to cross the die, so their budgets
+were re-derived to 72% in and 66% out. That leaves a chain wire about
+300 ps beyond what both clusters use. The cluster was laid out again to
+them and met them (flow gate +15.7 ps at SS in func).
+
+A first layout with the hold in place also had ``smem_rsp_ready`` and
+``status_error`` widened to 76% and 66%. It kept them at 64.1% and 34.5%,
+so they went back to 70% and 50%, and the cluster and top were laid out
+once more. ``make check-cluster-shares-g1250`` on that final top, after the
+check had failed on release 1.2's shares (``make test-cluster-shares``)::
+
+   group                         pins   share  budget margin_ps  worst pin
+   op_data (input)                356   46.4%   65.0%     148.9  u_cluster3/op_data[15]
+   op_ready (output)                4   61.1%   72.0%      87.1  u_cluster1/op_ready
+   scan_in (input)                 32   48.2%   72.0%     190.3  u_cluster2/scan_in[4]
+   scan_out (output)               32   65.2%   66.0%       6.4  u_cluster3/scan_out[3]
+   smem_req_ready (input)           4   33.2%   53.0%     158.4  u_cluster2/smem_req_ready
+   smem_rsp_data (input)          512   49.6%   69.0%     155.0  u_cluster2/smem_rsp_data[37]
+   smem_rsp_ready (output)          4   62.2%   70.0%      62.6  u_cluster0/smem_rsp_ready
+   status_error (output)            4   31.9%   50.0%     145.0  u_cluster0/status_error
+   PASS cluster_shares: every one of 1528 pins within its budget
+
+The other eight groups (``op_valid``, ``rst_n``, ``smem_req_*``,
+``smem_rsp_valid``, ``status_busy``) keep 91 to 312 ps. The scan chain out
+of ``u_cluster3`` keeps 6.4 ps, the least of any group, on sign-off's
+parasitics.
+
+Revision A at revision B's budgets
+----------------------------------
+
+The release's two revisions show what its pin move cost. ``make
+port-slack-release`` times both at revision B's budgets on their own
+parasitics:
+
+============ ============ ============ =======
+Class        Revision A   Revision B   Cost
+============ ============ ============ =======
+AXI4 in      +66.5 ps     +57.2 ps     9.3 ps
+AXI4 out     +75.5 ps     +26.6 ps     48.9 ps
+link in      +70.4 ps     +70.2 ps     0.2 ps
+============ ============ ============ =======
+
+The grade's revision A of release 1.2, laid out at 40%, had -10.1 ps on
+the AXI4 inputs (``axi_rready`` into the read skid buffer) and -5.7 ps on
+the outputs at revision B's budgets. The grade's layout SDC now builds
+revision A at 52% and 50%, with 10 ps more on the AXI4 inputs and 50 ps
+more on the outputs. The port registers already stand in the AXI4 region
+at the spine's west end, and the repair took SLVT where it needed it (8.1%
+of the top's cells, against 7.6% in release 1.2). ``make
+check-revb-margin-g1250`` on the routed top, after failing on release
+1.2's:
+
+============ ================== ================== =========
+Class        Release 1.2        Release 1.3        Margin
+============ ================== ================== =========
+AXI4 in      -10.1 ps           +68.9 ps           9.3 ps
+AXI4 out     -5.7 ps            +75.2 ps           48.9 ps
+link in      +9.1 ps            +46.4 ps           0.2 ps
+============ ================== ================== =========
+
+The ECO
+-------
+
+``make handoff-revb-g1250`` runs the release's ECO stage (``flow/eco/revb.tcl``,
+``setup.tcl`` and ``hold.tcl``, one set of scripts for both) on the grade's
+routed top. It moved the 410 AXI4 pins to the west edge from y = 116.940 to
+254.364 um, each at the place that the release's revision B has it, took
+out the 393 buffers that carried the AXI4 nets from the north edge, gave
+one port a buffer, and routed 591 nets again. The worst paths by class,
+after the move on placement estimates and after repair on the ECO's
+extraction:
+
+============ ======================== ========================
+Class        After the pin move       After repair
+============ ======================== ========================
+AXI4 in      +56.5 ps                 +44.0 ps
+AXI4 out     -37.8 ps (17 of 146)     +32.9 ps
+link         +5.9 ps                  +45.7 ps
+other        +36.8 ps                 +35.4 ps
+============ ======================== ========================
+
+The failing outputs after the move were the read data and write response
+bits whose new pins lie farthest from the port registers
+(``axi_rdata[34]``, ``axi_bid[1]``). The routed database met setup without
+a setup repair, and the hold repair buffered 245 nets in func mode (-21.1
+ps to +9.6 ps). The ECO added 181 cells in the pin move and the hold
+repair's buffers, moved or resized none, and removed 393.
+
+Release layouts
+---------------
+
+The release's five DEFs, rebuilt here after the layout SDC and the ECO
+script changed, have the SHA-256 sums of release 1.2.
