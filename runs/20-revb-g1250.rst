@@ -129,5 +129,80 @@ repair's buffers, moved or resized none, and removed 393.
 Release layouts
 ---------------
 
-The release's five DEFs, rebuilt here after the layout SDC and the ECO
-script changed, have the SHA-256 sums of release 1.2.
+The layout SDC, the cluster SDCs and the ECO script changed, so every
+release layout was built again. The release's five DEFs have release
+1.2's SHA-256 sums (runs/19-release-1.2.rst), both in this session's
+working build and in CI's clean clone of 9fbb3d7. The grade's three DEFs
+also match between the two builds:
+
+=============================== ==================================
+DEF                             SHA-256, first 16 digits
+=============================== ==================================
+``kvpu_cluster``                e7366a88e6153481 (as release 1.2)
+``kvpu_top``, revision A        dd1422e78fc34268 (as release 1.2)
+``kvpu_top``, revision B        501d4924d0104e3a (as release 1.2)
+``kvpu_top_m1``                 3a39a3fd6dfbd51d (as release 1.2)
+``kvpu_top_revb_m1``            ab95b2ca8f31e61a (as release 1.2)
+``kvpu_cluster_g1250``          cd2c08d196ed5e6d
+``kvpu_top_g1250``              8523f5232853ff20
+``kvpu_top_revb_g1250``         3d7949b714dc8c1b
+=============================== ==================================
+
+CI
+--
+
+CI ran its level flows one after the other at release 1.2: 2,517 s alone
+at 3bd152c. The chains are now side by side: the release's (cluster, top,
+revision B, metal-only ECOs) and the grade's (cluster, top, revision B),
+each layout at 8 threads, with the checks of a finished level in the
+background. A step that reads a failed layout is listed as not run, and
+``build/ci/times.txt`` gives each step's start and time. ``make
+test-ci-schedule`` replays the schedule with stub tools and fails on an
+order or overlap fault (``tests/cases/ci_schedule_bad``).
+
+The times of release 1.2's run come from its kept logs (each foreground
+step's log time less the previous one's, each background step's own
+status). Those of release 1.3 are from ``build/ci/times.txt`` of the run
+at 9fbb3d7, which ran beside the sign-off call's first hour:
+
+====================== =================== ===================
+Step                   1.2, 3bd152c (s)    1.3, 9fbb3d7 (s)
+====================== =================== ===================
+flow-cluster           366                 512
+flow-top               387                 685
+flow-revb              150                 286
+flow-m1                182                 187
+flow-cluster-g1250     406                 567
+flow-top-g1250         502                 758
+handoff-revb-g1250     (new)               260
+bench-top              1,044               1,440
+ports-m1 (A and B)     851                 579 and 588
+whole run              2,517, 32 steps     2,262, 37 steps
+====================== =================== ===================
+
+Most layouts took 40 to 90% longer beside the call, and the run still
+ended 255 s sooner than release 1.2's alone, with one more layout. No run
+alone was made at 1.3, so its time alone is not measured. The release
+chain binds: it ended at 2,262 s, the grade chain at 2,246 s.
+
+The mutant check's netlist
+--------------------------
+
+At release 1.2 the sign-off command's mutant check once built an
+instrumented netlist of the release top (MD5 4bf422aa...) that differed
+from the usual one (fff1d342...) in 140,104 diff lines, and its base run
+failed (``+test=alu``, RLAST 0 at beat 39 of 40). That netlist was not on
+disk any more: the CI folder that held it was emptied by the next run. So
+it was neither proved against the RTL nor against the passing netlist.
+
+The check was run twice more under the load of a sign-off call, keeping
+its folder: once alone beside the call's first part
+(``build/signoff/kvpu_top.bench-load1``) and once as CI's ``bench-top``
+beside the second call. Both built the usual netlist
+(fff1d342a3a5465c00517a531d633cc4) and passed, base run and mutants. The
+fault was not reproduced, so its cause is not settled. What is known
+points away from the design: the read path's last flag comes from
+registers that are reset (``order_count``, the pointers) or written before
+they are read, and the four-state reset runs of both top revisions show no
+unknown control output after reset. The item stays open as a fault of the
+command that could not be reproduced.
