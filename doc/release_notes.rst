@@ -15,6 +15,12 @@ made it.
      - Content
      - Call
      - Record
+   * - 1.3
+     - revision B at speed grade g1250, the grade cluster's budgets held at
+       the top
+     - ``make signoff`` at commit 9fbb3d7 with ``SIGNOFF_LEVELS`` naming the
+       three grade configurations, in the working checkout
+     - runs/20-revb-g1250.rst
    * - 1.2
      - speed grade g1250, the subsystem at 800 ps in the release's outlines
        and pins
@@ -40,11 +46,12 @@ Building and checking a release
 -------------------------------
 
 ``make signoff`` rebuilds the cluster, the top, revision B, both ECO
-revisions and both levels of speed grade g1250 from the checkout to GDS,
-runs the sign-off command on ``kvpu_cluster``, ``kvpu_top``,
-``kvpu_top-revb``, ``kvpu_top-m1``, ``kvpu_top-revb-m1``,
-``kvpu_cluster-g1250`` and ``kvpu_top-g1250`` in that order, one whole run
-at a time, and then the project's own checks on the signed-off netlists.
+revisions, both levels of speed grade g1250 and the grade's revision B from
+the checkout to GDS, runs the sign-off command on ``kvpu_cluster``,
+``kvpu_top``, ``kvpu_top-revb``, ``kvpu_top-m1``, ``kvpu_top-revb-m1``,
+``kvpu_cluster-g1250``, ``kvpu_top-g1250`` and ``kvpu_top-revb-g1250`` in
+that order, one whole run at a time, and then the project's own checks on
+the signed-off netlists.
 The own checks are listed below.
 
 * Flat timing across the levels at SS, TT and FF in both modes with the
@@ -64,11 +71,20 @@ The own checks are listed below.
   the release's layouts (``make check-grade-pins``), the gate and the proof
   of both levels, flat timing at 800 ps with the reset wires (``make
   flat-timing-g1250``), the scan shift and reset runs (``make
-  gatesim-g1250``) and the drop sum (``make drop-sum-g1250``).
+  gatesim-g1250``) and the drop sum (``make drop-sum-g1250``). From
+  release 1.3 also the top's share at every cluster pin against the
+  cluster's budget (``make check-cluster-shares-g1250``) and the AXI4 and
+  link slack that revision A leaves the ECO (``make
+  check-revb-margin-g1250``).
+* For the grade's revision B (``make checks-revb-g1250
+  checks-revb-g1250-signoff``): the floorplan, SLVT, spare, cluster-instance
+  and pin-order checks, every pin at the release revision B's place, the
+  port traces against the grade's revision A, flat timing, the scan shift
+  and reset runs, and the drop sum.
 
 The call passes only when every configuration that it runs gives SIGNOFF
 PASS and every own check passes. ``SIGNOFF_LEVELS`` names the
-configurations to sign off (all seven by default, about nine hours), as
+configurations to sign off (all eight by default, about ten hours), as
 their file names (``kvpu_top_g1250``). The cluster of each top that it names
 is among them, and the release's cluster and top are built in any case,
 since the grade's pin check reads them. The sign-off command runs at ``SIGNOFF_CORES`` (8 by default). A
@@ -97,8 +113,12 @@ the patched testbench's drop and lite tests at gate level, the
 changed-layer check, the port-trace comparison and the sign-off command's
 frozen, equiv and structure checks. For release 1.2 it builds both grade
 levels through routing with their gates, early sign-off, floorplan, SLVT,
-spare and pin checks and their proofs. Steps that only read a finished
-level run in the background beside the next level's flow.
+spare and pin checks and their proofs, and for release 1.3 the grade's
+share and margin checks and its revision B with its checks and proof. The
+release's chain of layouts and the grade's run side by side, each layout
+at 8 threads, and the steps that only read a finished level run in the
+background. ``build/ci/times.txt`` lists each step's start and time, and a
+step that reads a failed layout is listed as not run.
 
 Other targets:
 
@@ -130,12 +150,95 @@ Other targets:
    * - ``make cluster-shares-g1250``
      - the top's share of the period at the grade clusters' pins, from
        which their budgets come
+   * - ``make port-slack-release``
+     - the AXI4 and link slack of both release revisions at revision B's
+       budgets, whose difference is what the pin move cost
+   * - ``make handoff-revb-g1250``, ``make pictures-routed-revb-g1250``
+     - the grade's revision B by ECO, and its picture
+   * - ``make test-ci-schedule``
+     - the CI schedule replayed with stub tools
    * - ``make groute-top-g1250-nocures noise-cures-report
        LEVEL_RESULTS=...``
      - the grade top's global route with the noise cures off, and the nets
        and cost of the cures by class
    * - ``make compare-sdc-release``
      - the release's written constraints against those of release 1.1
+
+Release 1.3
+-----------
+
+Release 1.3 adds revision B at speed grade g1250, made as the release
+makes it: the release's ECO applied to the grade's routed revision A top
+(Design plan, Revision B at the grade). Before that, the grade's revision A
+was laid out again. Its repairs now hold the top's side of every cluster
+pin to the cluster's budget, the scan ports' budgets were re-derived so
+that a chain between two clusters fits, and the grade cluster was closed to
+them. Revision A is built to revision B's budgets, with the slack that the
+release's pin move cost kept on the AXI4 paths. The release's five layouts
+are unchanged (runs/20-revb-g1250.rst).
+
+One ``make signoff`` call at commit 9fbb3d7 signed off the three grade
+configurations. It ran in the working checkout on the layouts built
+there; CI's clean clone of the same commit rebuilt all eight DEFs byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kvpu_cluster-g1250``
+     - ``kvpu_top-g1250``
+     - ``kvpu_top-revb-g1250``
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - @@REVB_VERDICT_SHORT@@
+   * - Setup, hold (worst corner)
+     - +26.4 ps, +7.3 ps
+     - +44.5 ps, +8.8 ps (clusters by their views)
+     - @@REVB_SETUP_HOLD@@
+   * - Flat timing at SS / FF
+     -
+     - setup +23.7 ps, hold +4.6 ps; ``rst_n`` +673.7 ps, ``rst_lite_n``
+       +502.0 ps at SS
+     - @@REVB_FLAT@@
+   * - Insertion at SS (caps 380, 650, 450 ps)
+     - 247.4 ps (flat)
+     - 518.0 ps (``clk``), 420.9 ps (``clk_lite``)
+     - @@REVB_INSERTION@@
+   * - Static drop, VDD / VSS
+     - 0.60% / 0.58%
+     - 1.63% / 1.56%; sum 2.24% / 2.14%
+     - @@REVB_DROP@@
+   * - Power, workload at TT
+     - 66.35 mW
+     - 373.29 mW
+     - @@REVB_POWER@@
+   * - Cells, synthesized and routed; SLVT
+     - 67,013 and 73,989; 7.8%
+     - 43,680 and 71,352; 8.1%
+     - @@REVB_CELLS@@
+
+The top's share of the period at every cluster pin is within the cluster's
+budget, the least margin being 6.4 ps on the scan chain out of
+``u_cluster3`` (``make check-cluster-shares-g1250``). Revision A leaves the
+ECO +68.9, +75.2 and +46.4 ps on the AXI4 inputs, AXI4 outputs and link
+inputs at revision B's budgets, against the 9.3, 48.9 and 0.2 ps that the
+release's pin move took. The ECO moved the 410 AXI4 pins to the release
+revision B's places, took out 393 buffers and routed the moved nets again.
+@@REVB_ECO@@
+
+All own checks of the call passed. CI passed 37 steps in 2,262 s at commit
+9fbb3d7, beside the call. ``make handoff`` wrote the grade's revision B
+into ``kvpu_top_b_g1250`` beside the other views, and all 16 hand-off SDCs
+passed their check (Integration notes, Release 1.3).
+
+.. image:: images/kvpu_top_revb_g1250_routed.png
+   :width: 560
+   :alt: the routed revision B top of the grade, its wires and supply grid, with the AXI4 pins on the west edge
+
+The picture is the routed revision B top of the grade (``make
+pictures-routed-revb-g1250``), from release 1.3's layout.
 
 Release 1.2
 -----------

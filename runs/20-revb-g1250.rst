@@ -206,3 +206,22 @@ registers that are reset (``order_count``, the pointers) or written before
 they are read, and the four-state reset runs of both top revisions show no
 unknown control output after reset. The item stays open as a fault of the
 command that could not be reproduced.
+
+DRC coverage of the grade cluster
+---------------------------------
+
+The sign-off command's DRC draws 46 of the grade cluster's 228 windows in a
+run. Beside the call, its DRC check alone ran six times more on the final
+grade cluster, with seeds 1 to 6 (``signoff run
+signoff/kvpu_cluster_g1250.toml --only drc --seed N -j 2``, each with its
+own ``--out``, two at a time at low priority). Every run passed with no
+judged violation. ``scripts/drc_windows.py`` on the call's run and the six:
+
+   kvpu_cluster-g1250: die 180.016 x 112.549 um, 19 columns x 12 rows of 9.47 x 9.38 um
+     covered 166 of 228 windows (72.8%)
+
+That is more than the 158 of the release's cluster (release 1.0.1). The
+62 other windows, most of them in columns 7 to 13 across the middle of the
+die, had only the router's rule check. The tops' coverage stays as
+recorded at release 1.2 (289 of 1,444 windows a run).
+

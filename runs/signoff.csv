@@ -17,18 +17,18 @@ kvpu_cluster,wire_length_um,467841
 kvpu_cluster-g1250,bench_bank_accesses_per_cycle,2.41
 kvpu_cluster-g1250,bench_cycles,4117
 kvpu_cluster-g1250,bench_macs_per_lane_cycle,1.97
-kvpu_cluster-g1250,cell_area_um2,10444
+kvpu_cluster-g1250,cell_area_um2,10432.8
 kvpu_cluster-g1250,core_area_um2,18971.5
 kvpu_cluster-g1250,die_area_um2,20260.6
 kvpu_cluster-g1250,excepted_endpoints,0
 kvpu_cluster-g1250,exceptions,3
-kvpu_cluster-g1250,hold_slack_ns,0.005479
+kvpu_cluster-g1250,hold_slack_ns,0.007338
 kvpu_cluster-g1250,period_ns,0.8
-kvpu_cluster-g1250,power_mw,66.4865
-kvpu_cluster-g1250,setup_slack_ns,0.024834
+kvpu_cluster-g1250,power_mw,66.3473
+kvpu_cluster-g1250,setup_slack_ns,0.026442
 kvpu_cluster-g1250,synth_cells,67013
 kvpu_cluster-g1250,timed_endpoints,39735
-kvpu_cluster-g1250,wire_length_um,456903
+kvpu_cluster-g1250,wire_length_um,460715
 kvpu_top,bench_bank_accesses_per_cycle,2.41
 kvpu_top,bench_cycles,4117
 kvpu_top,bench_macs_per_lane_cycle,1.97
@@ -48,19 +48,19 @@ kvpu_top,wire_length_um,940754
 kvpu_top-g1250,bench_bank_accesses_per_cycle,2.41
 kvpu_top-g1250,bench_cycles,4117
 kvpu_top-g1250,bench_macs_per_lane_cycle,1.97
-kvpu_top-g1250,cell_area_um2,10778
+kvpu_top-g1250,cell_area_um2,11051.2
 kvpu_top-g1250,core_area_um2,54047.1
 kvpu_top-g1250,die_area_um2,137365
 kvpu_top-g1250,excepted_endpoints,16
 kvpu_top-g1250,exceptions,7
-kvpu_top-g1250,hold_slack_ns,0.006215
+kvpu_top-g1250,hold_slack_ns,0.008807
 kvpu_top-g1250,max_delays_ns,10.8
 kvpu_top-g1250,period_ns,0.8
-kvpu_top-g1250,power_mw,373.693
-kvpu_top-g1250,setup_slack_ns,0.073924
+kvpu_top-g1250,power_mw,373.287
+kvpu_top-g1250,setup_slack_ns,0.04449
 kvpu_top-g1250,synth_cells,43680
 kvpu_top-g1250,timed_endpoints,64623
-kvpu_top-g1250,wire_length_um,943473
+kvpu_top-g1250,wire_length_um,943652
 kvpu_top-m1,bench_bank_accesses_per_cycle,2.41
 kvpu_top-m1,bench_cycles,4117
 kvpu_top-m1,bench_macs_per_lane_cycle,1.97
