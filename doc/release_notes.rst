@@ -192,32 +192,32 @@ byte.
    * - Verdict
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
-     - @@REVB_VERDICT_SHORT@@
+     - SIGNOFF PASS, 30 checks
    * - Setup, hold (worst corner)
      - +26.4 ps, +7.3 ps
      - +44.5 ps, +8.8 ps (clusters by their views)
-     - @@REVB_SETUP_HOLD@@
+     - +35.6 ps, +8.8 ps
    * - Flat timing at SS / FF
      -
      - setup +23.7 ps, hold +4.6 ps; ``rst_n`` +673.7 ps, ``rst_lite_n``
        +502.0 ps at SS
-     - @@REVB_FLAT@@
+     - setup +13.6 ps, hold +3.0 ps; reset wires as A
    * - Insertion at SS (caps 380, 650, 450 ps)
      - 247.4 ps (flat)
      - 518.0 ps (``clk``), 420.9 ps (``clk_lite``)
-     - @@REVB_INSERTION@@
+     - as A
    * - Static drop, VDD / VSS
      - 0.60% / 0.58%
      - 1.63% / 1.56%; sum 2.24% / 2.14%
-     - @@REVB_DROP@@
+     - 1.63% / 1.56%; sum 2.24% / 2.14%
    * - Power, workload at TT
      - 66.35 mW
      - 373.29 mW
-     - @@REVB_POWER@@
+     - 373.29 mW
    * - Cells, synthesized and routed; SLVT
      - 67,013 and 73,989; 7.8%
      - 43,680 and 71,352; 8.1%
-     - @@REVB_CELLS@@
+     - 43,680 and 71,280; 7.9%
 
 The top's share of the period at every cluster pin is within the cluster's
 budget, the least margin being 6.4 ps on the scan chain out of
@@ -226,7 +226,9 @@ ECO +68.9, +75.2 and +46.4 ps on the AXI4 inputs, AXI4 outputs and link
 inputs at revision B's budgets, against the 9.3, 48.9 and 0.2 ps that the
 release's pin move took. The ECO moved the 410 AXI4 pins to the release
 revision B's places, took out 393 buffers and routed the moved nets again.
-@@REVB_ECO@@
+It added 321 cells, moved none and removed 393, against the bound of
+4,000 added or moved, with the clock tree and the clusters untouched (the
+sign-off command's frozen check). Its port traces equal revision A's.
 
 All own checks of the call passed. CI passed 37 steps in 2,262 s at commit
 9fbb3d7, beside the call. ``make handoff`` wrote the grade's revision B

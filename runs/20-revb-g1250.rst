@@ -121,10 +121,78 @@ other        +36.8 ps                 +35.4 ps
 
 The failing outputs after the move were the read data and write response
 bits whose new pins lie farthest from the port registers
-(``axi_rdata[34]``, ``axi_bid[1]``). The routed database met setup without
-a setup repair, and the hold repair buffered 245 nets in func mode (-21.1
-ps to +9.6 ps). The ECO added 181 cells in the pin move and the hold
-repair's buffers, moved or resized none, and removed 393.
+(``axi_rdata[34]``, ``axi_bid[1]``), and the move's own repair of the moved
+nets mended them. The routed database met setup without the setup stage
+changing anything, and the hold stage buffered 245 nets in func mode
+(-21.1 ps to +9.6 ps on the ECO's estimates). The sign-off command's frozen
+check counts 321 cells added, none moved or resized and 393 removed, so 321
+against the bound of 4,000, with the clock tree, the clusters, the outline
+and every other pin as in revision A.
+
+The sign-off call
+-----------------
+
+One ``make signoff`` call at commit 9fbb3d7, with ``SIGNOFF_LEVELS`` naming
+``kvpu_cluster_g1250``, ``kvpu_top_g1250`` and ``kvpu_top_revb_g1250``, ran
+from 22:02 to 01:29 at ``SIGNOFF_CORES=10``, with ``SIGNOFF_RECORD=1``. It
+ran in the working checkout, on the layouts built there during this work,
+and found every stage current. It was not run from a clean checkout: three
+levels from an empty build folder take about five hours, which did not fit.
+CI's clean clone of the same commit, run beside the call, rebuilt all eight
+layouts with the same SHA-256 sums (below). All 22 steps passed::
+
+   SIGNOFF PASS kvpu_cluster-g1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kvpu_top-g1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kvpu_top-revb-g1250: 30 passed; not applicable: antenna, rebuilt, faults, record
+   memory: peak 34618 MB in use at 22:18:50 (resources.log)
+   signed off
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kvpu_cluster-g1250``
+     - ``kvpu_top-g1250``
+     - ``kvpu_top-revb-g1250``
+   * - Setup at SS, hold (worst corner)
+     - +26.4 ps, +7.3 ps
+     - +44.5 ps, +8.8 ps
+     - +35.6 ps, +8.8 ps
+   * - Flat setup at SS, hold at FF
+     -
+     - +23.7 ps, +4.6 ps
+     - +13.6 ps, +3.0 ps
+   * - Reset wires at SS (``rst_n``, ``rst_lite_n``)
+     -
+     - +673.7 ps, +502.0 ps
+     - +673.7 ps, +502.0 ps
+   * - Insertion at SS: cluster, ``clk``, ``clk_lite``
+     - 247.4 ps
+     - 518.0 ps, 420.9 ps
+     - 518.0 ps, 420.9 ps
+   * - Drop VDD / VSS, and summed with the cluster
+     - 0.60% / 0.58%
+     - 1.63% / 1.56%; 2.24% / 2.14%
+     - 1.63% / 1.56%; 2.24% / 2.14%
+   * - Power at TT
+     - 66.35 mW
+     - 373.29 mW
+     - 373.29 mW
+   * - Cells routed; SLVT
+     - 73,989; 7.8%
+     - 71,352; 8.1%
+     - 71,280; 7.9%
+
+The own checks of the call were: the grade cluster's floorplan, spare,
+gate and proof; the grade top's floorplan, SLVT, spare, pin, share and
+margin checks, gate and proof; flat timing, gate simulations and drop sum
+of the grade top; and for revision B its floorplan, SLVT, spare,
+cluster-instance, pin-order and pin-place checks, its proof against the
+patched RTL, flat timing at SS, TT and FF in both modes, the scan shift
+through 8 chains and the four-state reset run, the port traces against
+revision A (2 runs, 0 differences) and the drop sum. The flat insertion
+of ``clk`` rose from 493.3 to 518.0 ps against release 1.2, still under the
+650 ps cap, and ``clk_lite`` from 411.7 to 420.9 ps of 450 ps.
 
 Release layouts
 ---------------
@@ -211,17 +279,18 @@ DRC coverage of the grade cluster
 ---------------------------------
 
 The sign-off command's DRC draws 46 of the grade cluster's 228 windows in a
-run. Beside the call, its DRC check alone ran six times more on the final
-grade cluster, with seeds 1 to 6 (``signoff run
+run. Beside the call, its DRC check alone ran eight times more on the final
+grade cluster, with seeds 1 to 8 (``signoff run
 signoff/kvpu_cluster_g1250.toml --only drc --seed N -j 2``, each with its
 own ``--out``, two at a time at low priority). Every run passed with no
-judged violation. ``scripts/drc_windows.py`` on the call's run and the six:
+judged violation. ``scripts/drc_windows.py`` on the call's run and the
+first six seeds gave 166 windows, and with seeds 7 and 8::
 
    kvpu_cluster-g1250: die 180.016 x 112.549 um, 19 columns x 12 rows of 9.47 x 9.38 um
-     covered 166 of 228 windows (72.8%)
+     covered 189 of 228 windows (82.9%)
+     judged violations, all runs: 0
 
 That is more than the 158 of the release's cluster (release 1.0.1). The
-62 other windows, most of them in columns 7 to 13 across the middle of the
-die, had only the router's rule check. The tops' coverage stays as
+39 other windows had only the router's rule check. The tops' coverage stays as
 recorded at release 1.2 (289 of 1,444 windows a run).
 

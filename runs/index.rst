@@ -411,3 +411,53 @@ runs/08-first-signoff.rst.
      -
      - 32 steps; 31 passed twice (a race, then the mutant netlist), 32
        passed in 3,279 s at 91f2890 and in 2,517 s at 3bd152c alone
+   * - 20-revb-g1250, first top
+     - top at grade g1250, cluster pins held, scan and two output budgets
+       widened
+     - detailed routing; share and margin checks
+     - AXI4 +38.5 / +74.9, link +33.7 at revision B's budgets
+     -
+     -
+     -
+     -
+     - shares within budget; ``smem_rsp_ready`` 64.1%, ``status_error``
+       34.5%, so their budgets went back to 70% and 50%
+   * - 20-revb-g1250, cluster and top
+     - grade cluster and revision A top at release 1.3's budgets
+     - detailed routing; flow gates, share and margin checks
+     - cluster +15.7 (gate); top AXI4 +68.9 / +75.2, link +46.4 at
+       revision B's budgets
+     - 0
+     -
+     -
+     -
+     - every cluster pin within its budget, least margin 6.4 ps
+       (``scan_out``); top SLVT 8.1% of 71,352
+   * - 20-revb-g1250, ECO
+     - grade revision B by ECO on revision A
+     - pin move, repair, routing, hold ECO
+     - after the move AXI4 out -37.8 (17 ends); after repair AXI4 in
+       +44.0, out +32.9, link +45.7
+     -
+     - +9.6 (func, on the ECO's estimates)
+     -
+     -
+     - 181 cells added by the pin move, 393 buffers removed
+   * - 20-revb-g1250, call
+     - grade cluster, top and revision B
+     - make signoff in the working checkout at 9fbb3d7
+     - cluster +26.4, top +44.5 (A), +35.6 (B); flat +23.7 (A)
+     - 0
+     - cluster +7.3, top +8.8 (A); flat +4.6 at FF
+     -
+     - 0 (sign-off DRC; cluster 189 of 228 windows over nine runs)
+     - cluster 73,989, top 71,352 (A) routed; drop sum 2.24%
+   * - 20-revb-g1250, CI
+     - every level, revision and the grade's revision B
+     - make ci at 9fbb3d7 beside the call
+     -
+     -
+     -
+     -
+     -
+     - 37 steps passed in 2,262 s; all eight DEFs equal to the call's

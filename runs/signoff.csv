@@ -94,6 +94,23 @@ kvpu_top-revb,setup_slack_ns,0.058139
 kvpu_top-revb,synth_cells,43933
 kvpu_top-revb,timed_endpoints,64599
 kvpu_top-revb,wire_length_um,926514
+kvpu_top-revb-g1250,bench_bank_accesses_per_cycle,2.41
+kvpu_top-revb-g1250,bench_cycles,4117
+kvpu_top-revb-g1250,bench_macs_per_lane_cycle,1.97
+kvpu_top-revb-g1250,cell_area_um2,11018.3
+kvpu_top-revb-g1250,core_area_um2,54047.1
+kvpu_top-revb-g1250,die_area_um2,137365
+kvpu_top-revb-g1250,eco_cells_added_or_moved,321
+kvpu_top-revb-g1250,excepted_endpoints,16
+kvpu_top-revb-g1250,exceptions,7
+kvpu_top-revb-g1250,hold_slack_ns,0.008807
+kvpu_top-revb-g1250,max_delays_ns,10.8
+kvpu_top-revb-g1250,period_ns,0.8
+kvpu_top-revb-g1250,power_mw,373.288
+kvpu_top-revb-g1250,setup_slack_ns,0.035553
+kvpu_top-revb-g1250,synth_cells,43680
+kvpu_top-revb-g1250,timed_endpoints,64623
+kvpu_top-revb-g1250,wire_length_um,929906
 kvpu_top-revb-m1,bench_bank_accesses_per_cycle,2.41
 kvpu_top-revb-m1,bench_cycles,4117
 kvpu_top-revb-m1,bench_macs_per_lane_cycle,1.97
