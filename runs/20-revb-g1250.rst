@@ -12,9 +12,10 @@ Cluster budgets held at the top
 -------------------------------
 
 At release 1.2 the grade top took more of the period at four cluster pin
-groups than the cluster's budgets left it. The share report of this
-release, run on release 1.2's layout, found the two groups that the plan's
-review named and the two scan groups as well:
+groups than the cluster's budgets left it. ``make cluster-shares-g1250``,
+run on release 1.2's layout at the start of this work and read against
+release 1.2's budgets, shows the two groups that the plan's review named
+and the two scan groups as well:
 
 =================== ========== ============= ================
 Group               Budget     Top's share   Short by
@@ -61,9 +62,9 @@ check had failed on release 1.2's shares (``make test-cluster-shares``)::
    PASS cluster_shares: every one of 1528 pins within its budget
 
 The other eight groups (``op_valid``, ``rst_n``, ``smem_req_*``,
-``smem_rsp_valid``, ``status_busy``) keep 91 to 312 ps. The scan chain out
-of ``u_cluster3`` keeps 6.4 ps, the least of any group, on sign-off's
-parasitics.
+``smem_rsp_valid``, ``status_busy``) keep 93 to 312 ps. The scan chain out
+of ``u_cluster3`` keeps 6.4 ps, the least of any group, on the routed
+top's extracted parasitics.
 
 Revision A at revision B's budgets
 ----------------------------------
