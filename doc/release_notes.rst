@@ -231,7 +231,7 @@ It added 321 cells, moved none and removed 393, against the bound of
 sign-off command's frozen check). Its port traces equal revision A's.
 
 All own checks of the call passed. CI passed 37 steps in 2,262 s at commit
-9fbb3d7, beside the call. ``make handoff`` wrote the grade's revision B
+9fbb3d7 beside the call, and in 1,654 s alone at bfe9914. ``make handoff`` wrote the grade's revision B
 into ``kvpu_top_b_g1250`` beside the other views, and all 16 hand-off SDCs
 passed their check (Integration notes, Release 1.3).
 

@@ -231,28 +231,34 @@ order or overlap fault (``tests/cases/ci_schedule_bad``).
 
 The times of release 1.2's run come from its kept logs (each foreground
 step's log time less the previous one's, each background step's own
-status). Those of release 1.3 are from ``build/ci/times.txt`` of the run
-at 9fbb3d7, which ran beside the sign-off call's first hour:
+status). Those of release 1.3 are from ``build/ci/times.txt`` of a run at
+9fbb3d7 beside the sign-off call's first hour, and of a run alone at
+bfe9914 after the call, in a clean clone with an empty build folder:
 
-====================== =================== ===================
-Step                   1.2, 3bd152c (s)    1.3, 9fbb3d7 (s)
-====================== =================== ===================
-flow-cluster           366                 512
-flow-top               387                 685
-flow-revb              150                 286
-flow-m1                182                 187
-flow-cluster-g1250     406                 567
-flow-top-g1250         502                 758
-handoff-revb-g1250     (new)               260
-bench-top              1,044               1,440
-ports-m1 (A and B)     851                 579 and 588
-whole run              2,517, 32 steps     2,262, 37 steps
-====================== =================== ===================
+====================== ============= ============= ==============
+Step                   1.2, alone    1.3, beside   1.3, alone
+                       3bd152c (s)   9fbb3d7 (s)   bfe9914 (s)
+====================== ============= ============= ==============
+flow-cluster           366           512           407
+flow-top               387           685           446
+flow-revb              150           286           210
+flow-m1                182           187           175
+flow-cluster-g1250     406           567           457
+flow-top-g1250         502           758           456
+handoff-revb-g1250     (new)         260           215
+bench-top              1,044         1,440         1,057
+ports-m1 (A and B)     851           579 and 588   400 and 403
+whole run              2,517         2,262         1,654
+steps                  32            37            37
+====================== ============= ============= ==============
 
-Most layouts took 40 to 90% longer beside the call, and the run still
-ended 255 s sooner than release 1.2's alone, with one more layout. No run
-alone was made at 1.3, so its time alone is not measured. The release
-chain binds: it ended at 2,262 s, the grade chain at 2,246 s.
+Alone, CI now takes 1,654 s (27.6 minutes), 863 s less than at release
+1.2 with one layout more, and under its 30-minute aim. With the other
+chain beside it, each layout took between 9% less and 15% more than at
+release 1.2, and revision B's ECO 40% more. The grade chain ended last, at
+1,654 s with the revision B checks, the release chain at 1,644 s, and
+``bench-top`` (1,057 s) ran beside both. Beside the sign-off call the same
+steps took 40 to 90% longer.
 
 The mutant check's netlist
 --------------------------

@@ -454,10 +454,11 @@ runs/08-first-signoff.rst.
      - cluster 73,989, top 71,352 (A) routed; drop sum 2.24%
    * - 20-revb-g1250, CI
      - every level, revision and the grade's revision B
-     - make ci at 9fbb3d7 beside the call
+     - make ci at 9fbb3d7 beside the call, and at bfe9914 alone
      -
      -
      -
      -
      -
-     - 37 steps passed in 2,262 s; all eight DEFs equal to the call's
+     - 37 steps passed in 2,262 s beside the call and in 1,654 s alone;
+       all eight DEFs equal to the call's
