@@ -597,7 +597,8 @@ others run on ``clk_lite`` and are reset by ``rst_lite_n``.
      - RW
      - 0xF
      - 3:0 cluster enable. An operation goes only to named clusters that are
-       enabled; one that names none of them is taken and dropped.
+       enabled; one that names none of them is taken and dropped, and sets
+       ERROR bit 5.
    * - 0x008
      - STATUS
      - RO, clk
@@ -608,7 +609,8 @@ others run on ``clk_lite`` and are reset by ``rst_lite_n``.
      - ERROR
      - W1C, clk
      - 0
-     - 3:0 cluster k reported an enable-stack error; 4 an AXI4 DECERR was sent
+     - 3:0 cluster k reported an enable-stack error; 4 an AXI4 DECERR was
+       sent; 5 an operation was dropped
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -667,7 +669,12 @@ in which ``lite_phase`` is high.
 ERROR bits 3:0 are set when a cluster's ``status_error`` rises, so a W1C
 write clears them while the cluster's own flag stays set (an ENABLE CLEAR
 operation clears that flag). ERROR bit 4 and IRQ_STATUS bit 2 are set when a
-DECERR response is handed over on R or B. IRQ_STATUS bit 0 is set when
+DECERR response is handed over on R or B. ERROR bit 5 is set two cycles
+after the dispatcher drops an operation that names no enabled cluster, in
+the same way as bit 4 after a DECERR. The dropped operation is still taken
+from the link in the cycle in which it is offered, counted in COUNT_OPS and
+never seen by a cluster. An operation on an idle link that is taken at
+rising edge t sets bit 5 at edge t+3. IRQ_STATUS bit 0 is set when
 STATUS bits 5:0 go from non-zero to all zero, and bit 1 when any ERROR bit
 is newly set. STATUS bit 4 is high while an operation waits in the link
 buffer and bit 5 while any AXI4 address is queued or a burst is active or
@@ -693,9 +700,11 @@ Resets
    * - ``rst_lite_n`` alone
      - ``lite_awready``, ``lite_wready`` and ``lite_arready`` are low and
        ``lite_bvalid``, ``lite_rvalid`` and ``lite_irq`` are low. A Lite
-       transaction in flight is dropped. CTRL and IRQ_ENABLE return to
-       their reset values, which the core uses at once. The core keeps
-       running.
+       transaction in flight is dropped, so a W1C write that has not yet
+       acted clears nothing. CTRL and IRQ_ENABLE return to their reset
+       values, which the core uses at once. The core keeps running, and
+       ERROR, IRQ_STATUS and the counters keep their values and events,
+       including ERROR bit 5 for operations dropped during the reset.
    * - both
      - everything above; ``clk_lite`` runs at the ``clk`` rate while both
        are asserted so that the Lite domain resets.
@@ -738,3 +747,6 @@ Contention outcomes
      - served; core registers read reset values; CTRL writes take effect
    * - counter clear and a counted event in one cycle
      - the clear wins
+   * - W1C write of an ERROR or IRQ_STATUS bit and the setting of that bit
+       in one cycle
+     - the setting wins; the bit stays set
