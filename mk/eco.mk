@@ -1,28 +1,32 @@
-# the ERROR bit 5 change: a patch on a copy of the released sources, which
-# stay as they are
+# changes since release 1.0, as patches applied in order to one copy of the
+# released sources, which stay as they are
 
-ECO_PATCH := eco/error_drop.patch
+ECO_PATCHES := eco/error_drop.patch eco/status_handover.patch
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) doc/interface.rst
+ECO_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))
 
 .PHONY: eco-src eco-cases eco-bench eco-bench-release eco-bench-bad
 
 eco-src: $(ECO_SRC)/applied
 
-# any offset, fuzz or rejected hunk fails, since the patch must fit the
-# released files as they are
-$(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_RELEASED)
+# any offset, fuzz or rejected hunk fails, since each patch must fit the
+# files as the patches before it left them
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_RELEASED)
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc
+	mkdir -p $(ECO_SRC)
 	cp -rp rtl tb model $(ECO_SRC)/
-	cp -p doc/interface.rst $(ECO_SRC)/doc/
 	rm -rf $(ECO_SRC)/model/__pycache__
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) \
-	  -i $(abspath $(ECO_PATCH)) > $(ECO_DIR)/patch.log 2>&1 \
-	  || { cat $(ECO_DIR)/patch.log; echo "eco: $(ECO_PATCH) does not apply"; exit 1; }
-	@if grep -Eiq 'offset|fuzz|reject|fail' $(ECO_DIR)/patch.log; then \
-	  cat $(ECO_DIR)/patch.log; echo "eco: $(ECO_PATCH) does not apply cleanly"; exit 1; fi
+	: > $(ECO_DIR)/patch.log
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch" >> $(ECO_DIR)/patch.log; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) \
+	    -i $(abspath .)/$$patch > $(ECO_DIR)/patch.one 2>&1 \
+	    || { cat $(ECO_DIR)/patch.one; echo "eco: $$patch does not apply"; exit 1; }; \
+	  cat $(ECO_DIR)/patch.one >> $(ECO_DIR)/patch.log; \
+	  if grep -Eiq 'offset|fuzz|reject|fail' $(ECO_DIR)/patch.one; then \
+	    cat $(ECO_DIR)/patch.one; echo "eco: $$patch does not apply cleanly"; exit 1; fi; \
+	done
 	@cat $(ECO_DIR)/patch.log
 	touch $@
 
