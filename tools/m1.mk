@@ -1,6 +1,7 @@
-# the metal-only ECO for ERROR bit 5 on the routed top of each revision:
-# spare cells of the released database are wired in by laypnr, then the
-# final report and the GDS of the stock flow run in a work folder of its own
+# the metal-only ECO on the routed top of each revision: spare cells of the
+# released database are wired in by laypnr, first for ERROR bit 5 (m1.tcl)
+# and then for the STATUS bit 5 hold (m2.tcl), each in a session of its own;
+# the final report and the GDS of the stock flow run in a work folder of its own
 
 M1_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(kvpu_top_ROUTE_CONFIG) KVPU_ROOT=$(KVPU_ROOT) \
@@ -24,17 +25,21 @@ M1_ORFS_$(1) = $$(MAKE) --no-print-directory $$(M1_ORFS_ARGS) WORK_HOME=$$(M1_WO
 # the layout's stamps. A missing database stops the rule.
 $$(M1_STAMPS_$(1))/eco.hash: pnr-always
 	@[ -f $$(M1_START_$(1)) ] || { echo "eco-m1$(4): no routed top at $$(M1_START_$(1))"; exit 1; }
-	$$(call pnr_stamp,$$@,$$(M1_START_$(1)) $$(KVPU_ROOT)/flow/eco/m1.tcl $$(kvpu_top_SDC),$$(kvpu_top_SETTINGS))
+	$$(call pnr_stamp,$$@,$$(M1_START_$(1)) $$(KVPU_ROOT)/flow/eco/m1.tcl $$(KVPU_ROOT)/flow/eco/m2.tcl $$(kvpu_top_SDC),$$(kvpu_top_SETTINGS))
 
 $$(M1_STAMPS_$(1))/eco.done: $$(M1_STAMPS_$(1))/eco.hash
 	rm -rf $$(M1_WORK_$(1))/results $$(M1_WORK_$(1))/reports $$(M1_WORK_$(1))/logs $$(M1_FINAL_$(1))
 	mkdir -p $$(M1_RESULTS_$(1)) $$(M1_REPORTS_$(1)) $$(M1_LOGS_$(1))
 	$$(M1_ORFS_$(1)) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-PLATFORM_DIR \
 	  | sed -E 's/^([A-Z_]+): (.*)/export \1="\2"/' > $$(M1_LOGS_$(1))/settings.sh
-	. $$(M1_LOGS_$(1))/settings.sh && ECO_DB_IN=$$(M1_START_$(1)) ECO_DB_OUT=$$(M1_RESULTS_$(1))/6_1_fill.odb \
+	. $$(M1_LOGS_$(1))/settings.sh && ECO_DB_IN=$$(M1_START_$(1)) ECO_DB_OUT=$$(M1_RESULTS_$(1))/6_1_fill_m1.odb \
 	  ECO_SDC=$$(abspath $$(kvpu_top_SDC)) ECO_DRC_REPORT=$$(M1_REPORTS_$(1))/6_eco_drc_m1.rpt \
 	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/eco/m1.tcl \
 	  2>&1 | tee $$(M1_LOGS_$(1))/m1.log; exit $$$${PIPESTATUS[0]}
+	. $$(M1_LOGS_$(1))/settings.sh && ECO_DB_IN=$$(M1_RESULTS_$(1))/6_1_fill_m1.odb ECO_DB_OUT=$$(M1_RESULTS_$(1))/6_1_fill.odb \
+	  ECO_SDC=$$(abspath $$(kvpu_top_SDC)) ECO_DRC_REPORT=$$(M1_REPORTS_$(1))/6_eco_drc_m2.rpt \
+	  $$(PNR_EXE) -exit -no_init -threads $$(PNR_CORES) $$(KVPU_ROOT)/flow/eco/m2.tcl \
+	  2>&1 | tee $$(M1_LOGS_$(1))/m2.log; exit $$$${PIPESTATUS[0]}
 	cp $(3)/5_route.sdc $(3)/6_1_fill.sdc $$(M1_RESULTS_$(1))/
 	$$(M1_ORFS_$(1)) do-6_final.sdc do-6_report
 	$$(M1_ORFS_$(1)) do-gds
