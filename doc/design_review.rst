@@ -275,7 +275,8 @@ holds the figures.
      - medium
      - ERROR bit 5, set two cycles after the drop and cleared by W1C, with
        IRQ_STATUS bit 1; the setting wins over a clear in the same cycle
-       (``eco/error_drop.patch``).
+       (Interface specification, section Control registers, and the RTL in
+       ``eco/error_drop.patch``).
      - ``make eco-bench`` (``+test=drop``), ``eco-bench-bad`` (three
        broken copies fail), the sign-off bench, coverage, mutants and
        gate-level checks of both ECO configurations

@@ -408,13 +408,15 @@ revision A.
 Release 1.1: metal-only ECO
 ---------------------------
 
-Release 1.1 adds ERROR bit 5, which is set two cycles after the dispatcher
-drops an operation that names no enabled cluster, to both revisions of the
-top (interface specification as patched by ``eco/error_drop.patch``,
-Control registers). The change is made on release 1.0.1's routed top of
-each revision by rewiring 23 spare cells, with no cell added, removed,
-moved or resized (``make eco-m1 eco-m1-revb``, ``flow/eco/m1.tcl``). The
-ECO revisions are signed off as ``kvpu_top-m1`` (revision A) and
+Release 1.1 adds ERROR bit 5, which is set when the dispatcher drops an
+operation that names no enabled cluster, to both revisions of the top. The
+Interface specification states the current design, this bit included
+(section Control registers). The patch ``eco/error_drop.patch`` holds the
+change to the RTL, the reference model and the testbench, applied to a copy
+of the released sources. The change is made on release 1.0.1's routed top of
+each revision by rewiring 23 spare cells, with no cell added, removed, moved
+or resized (``make eco-m1 eco-m1-revb``, ``flow/eco/m1.tcl``). The ECO
+revisions are signed off as ``kvpu_top-m1`` (revision A) and
 ``kvpu_top-revb-m1`` (revision B).
 
 For the SoC the change is the following:

@@ -306,12 +306,13 @@ pictures-final-top-g1250``).
 Release 1.1
 -----------
 
-Release 1.1 adds ERROR bit 5, which is set two cycles after the dispatcher
-drops an operation that names no enabled cluster, as a metal-only ECO on
-release 1.0.1's routed top of each revision. The change is a patch on a
-copy of the released sources (``eco/error_drop.patch``, covering the RTL,
-the reference model, the testbench and the specification), so that make
-still rebuilds release 1.0.1 as it was. The ECO rewires 23 of the top's 312
+Release 1.1 adds ERROR bit 5, which is set when the dispatcher drops an
+operation that names no enabled cluster, as a metal-only ECO on release
+1.0.1's routed top of each revision. The Interface specification states the
+current design, this bit included (section Control registers). The change
+to the RTL, the reference model and the testbench is a patch on a copy of
+the released sources (``eco/error_drop.patch``), so that make still
+rebuilds release 1.0.1 as it was. The ECO rewires 23 of the top's 312
 spare cells and adds, removes, moves or resizes no cell. It changes M1 to
 M7 and V1 to V6, and leaves the base layers, the supply grid on M8 and M9,
 every pin, the clock tree and the clusters as released.
