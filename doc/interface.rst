@@ -201,7 +201,7 @@ Operation format
      - as type A
    * - 37
      - sat
-     - saturate ALU results
+     - saturate the results of ADD, SUB and ADD3
    * - 46:38
      - literal
      - 9-bit literal, its use given per function
@@ -232,9 +232,10 @@ and a sticky error flag. A lane is active for an operation when its current
 enable is 1 and i < ``remaining``. An inactive lane writes no register,
 accumulator or memory word, and makes no memory access.
 
-Registers, accumulators and memories are not reset and read as unknown until
-written. At reset every current enable is 1, every stack is empty,
-``remaining`` is 0xFFFFFFFF and the error flag is 0.
+Registers and accumulators read as unknown after every ``rst_n`` assertion
+until written, and memories are not reset. At reset every current enable is
+1, every stack is empty, ``remaining`` is 0xFFFFFFFF and the error flag is
+0.
 
 Operations take effect in the order received, as if one completed before
 the next began. The pipeline interlocks to keep this order (see Cluster
@@ -396,7 +397,8 @@ store in which any lane's address lies in the move's local range waits until
 the move has completed. A younger operation outside the range, and any ALU,
 MAC or control operation, goes on during the move. A second move waits for
 the first to complete. A move to shared memory is complete when every
-write has been acknowledged.
+write has been acknowledged. Without contention for the banks, a move
+sustains one beat every 4 cycles of ``clk`` in either direction.
 
 Enable stack (class 6)
 ----------------------
@@ -447,16 +449,19 @@ An operation in R waits, with a bubble sent into E1, while:
 * a load or accumulator read-out in E3 writes one of its source registers;
 * an ENABLE or LOOP operation is in E1.
 
-Sources are A, B and C for ALU operations other than MOVS, which has
-none; A and B for MAC and PUSH; A for indexed loads; B, and A if indexed,
-for stores. ENABLE and LOOP operations act in their first E1 cycle, so a
-stall that holds E1 does not repeat them. A no-operation (an unused class or
-function code) is dropped as it enters the queue and takes no pipeline
-slot. Counted from R, a dependent ALU
-operation therefore follows its producer by three cycles (two bubbles), and
-a load's consumer follows the load by four (load-to-use latency 4, three
-bubbles). A MAC followed by MAC or ACCRD needs no wait, because the
-accumulate is done in one cycle in E3.
+Sources are A, B and C for ALU operations other than MOVS, which has none; A
+and B for MAC and PUSH; A for indexed loads; B, and A if indexed, for
+stores. An operation counts as writing its destination for these waits
+whether or not any of its lanes is active. ENABLE and LOOP operations act in
+their first E1 cycle, so a stall that holds E1 does not repeat them. A
+no-operation (an unused class or function code) is dropped as it enters the
+queue and takes no pipeline slot. The dispatcher routes it like any other
+operation, so one that names no enabled cluster is dropped and sets ERROR
+bit 5, and one that is delivered sets the cluster's pending flag and shows
+in STATUS. Counted from R, a dependent ALU operation therefore follows its
+producer by three cycles (two bubbles), and a load's consumer follows the
+load by four (load-to-use latency 4, three bubbles). A MAC followed by MAC
+or ACCRD needs no wait, because the accumulate is done in one cycle in E3.
 
 Memory operations are served in E2. Each bank grants one lane a cycle,
 lowest lane first; while lanes remain, stages I to E2 hold and E3 gets a
@@ -569,12 +574,19 @@ beat with no strobe high makes no access. ``axi_wlast`` is not used: the
 beats of a burst are counted from AWLEN. A burst runs on across 4 KB
 boundaries.
 
+Without contention for the shared banks, the port sustains one beat every
+3.5 cycles of ``clk`` (two in seven) for reads and for writes with every
+strobe high, and reads and writes in progress together share that rate. A
+run of writes with only some strobes high sustains one beat every 18
+cycles.
+
 Control registers
 -----------------
 
 32-bit registers on the AXI4-Lite port, at byte offsets; address bits 1:0
 are ignored. Reads of other offsets return 0 and writes to them are
-ignored; every response is OKAY. Write strobes select the bytes written.
+ignored; every response is OKAY. Bits outside the listed fields read 0 and
+ignore writes. Write strobes select the bytes written.
 Counters and the registers marked *clk* run on ``clk``, are reset by
 ``rst_n`` and are read through the synchronous path to ``clk_lite``; the
 others run on ``clk_lite`` and are reset by ``rst_lite_n``.
@@ -598,7 +610,9 @@ others run on ``clk_lite`` and are reset by ``rst_lite_n``.
      - 0xF
      - 3:0 cluster enable. An operation goes only to named clusters that are
        enabled; one that names none of them is taken and dropped, and sets
-       ERROR bit 5.
+       ERROR bit 5. The dispatcher applies the value in force when the
+       operation leaves the link buffer, so a write also acts on operations
+       already taken that wait there.
    * - 0x008
      - STATUS
      - RO, clk
@@ -625,7 +639,7 @@ others run on ``clk_lite`` and are reset by ``rst_lite_n``.
      - COUNT_CLEAR
      - WO
      -
-     - writing 1 to bit 0 clears every counter
+     - writing 1 to bit 0 clears every counter, and reads return 0
    * - 0x020
      - COUNT_OPS
      - RO, clk
@@ -656,9 +670,13 @@ others run on ``clk_lite`` and are reset by ``rst_lite_n``.
 both. A cluster's pending flag is set when an operation is delivered to it
 and cleared once the cluster has reported busy and then idle, so STATUS
 never shows a cluster idle while an operation to it is in flight. Counters
-are 32 bits and wrap. An event in the cycle of a counter clear is not
-counted. A W1C write clears only bits whose event does not recur in the
-same cycle.
+are 32 bits and wrap. An operation and an R beat are counted at the second
+rising edge of ``clk`` after their transfer, and a W beat at the third. A
+busy cycle is counted at the edge that ends it, and a cluster's
+shared-memory request at the second edge after the one at which it is
+granted. An event whose counting edge is the one at which a clear takes
+effect is not counted. A W1C write clears only bits whose event does not
+recur in the same cycle.
 
 The AXI4-Lite port handles one write and one read at a time, and takes at
 most one transfer on each channel in two ``clk_lite`` cycles. A write is
@@ -668,17 +686,21 @@ in which ``lite_phase`` is high.
 
 ERROR bits 3:0 are set when a cluster's ``status_error`` rises, so a W1C
 write clears them while the cluster's own flag stays set (an ENABLE CLEAR
-operation clears that flag). ERROR bit 4 and IRQ_STATUS bit 2 are set when a
-DECERR response is handed over on R or B. ERROR bit 5 is set two cycles
-after the dispatcher drops an operation that names no enabled cluster, in
-the same way as bit 4 after a DECERR. The dropped operation is still taken
-from the link in the cycle in which it is offered, counted in COUNT_OPS and
-never seen by a cluster. An operation on an idle link that is taken at
-rising edge t sets bit 5 at edge t+3. IRQ_STATUS bit 0 is set when
-STATUS bits 5:0 go from non-zero to all zero, and bit 1 when any ERROR bit
-is newly set. STATUS bit 4 is high while an operation waits in the link
-buffer and bit 5 while any AXI4 address is queued or a burst is active or
-its R or B response is pending.
+operation clears that flag). ERROR bit 4 and IRQ_STATUS bit 2 are set at the
+second rising edge of ``clk`` after a DECERR response is handed over on R or
+B. ERROR bit 5 is set at the edge after the dispatcher drops an operation
+that names no enabled cluster. The dropped operation is still taken from the
+link in the cycle in which it is offered, counted in COUNT_OPS and never
+seen by a cluster. An operation on an idle link that is taken at rising edge
+t is dropped at edge t+2 and sets bit 5 at edge t+3. IRQ_STATUS bit 0 is set
+when STATUS bits 5:0 go from non-zero to all zero, and bit 1 by every event
+that sets an ERROR bit, also when that bit is already set. STATUS bit 4 is
+high while any operation waits in the link buffer, dropped ones included. It
+rises at the first rising edge of ``clk`` after the link takes an operation
+and falls at the first edge after the dispatcher passes the last waiting one
+on or drops it. Bit 5 is high while any AXI4 address is queued or a burst is
+active or its R or B response is pending, and write data taken ahead of its
+address does not set it.
 
 Resets
 ------
@@ -711,9 +733,10 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer and a three-stage reset pipeline. Ready and valid outputs go
-low within 3 cycles of the reset input falling, in the same cycle as the
-logic behind them enters reset. A port accepts its first transfer no later
-than 8 cycles of its clock after its reset input rises.
+low at the fourth rising edge of their domain's clock after the reset input
+falls, the edge at which the logic behind them enters reset. A port accepts
+its first transfer no later than 8 cycles of its clock after its reset input
+rises.
 
 The data, identifier and response outputs of a channel are defined only
 while its valid is high. After a reset they may be unknown until the first
@@ -721,7 +744,8 @@ transfer on that channel (``axi_bid``, ``axi_bresp``, ``axi_rid``,
 ``axi_rdata``, ``axi_rresp``, ``axi_rlast``, ``lite_rdata``, and the
 cluster's ``smem_req_write``, ``smem_req_addr`` and ``smem_req_data``).
 Every valid, ready, status and interrupt output, and ``lite_phase``, is
-known from the third cycle of the reset on.
+known from the fourth rising edge of its domain's clock after the reset is
+asserted.
 
 Contention outcomes
 -------------------
@@ -745,7 +769,7 @@ Contention outcomes
      - atomic: the merged write is performed as if alone
    * - Lite access during ``rst_n``
      - served; core registers read reset values; CTRL writes take effect
-   * - counter clear and a counted event in one cycle
+   * - counter clear and a counted event at one edge
      - the clear wins
    * - W1C write of an ERROR or IRQ_STATUS bit and the setting of that bit
        in one cycle
