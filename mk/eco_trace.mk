@@ -11,9 +11,11 @@ ECO_TRACE_B_ECO ?= $(BUILD)/kvpu_top_revb_m1/final/kvpu_top.v
 
 .PHONY: eco-trace-compare eco-trace-compare-a eco-trace-compare-b test-eco-trace-compare
 
-# bad cases, one run each, and one run whose differences are all allowed
+# bad cases, one run each, and two runs whose differences are all allowed
 ECO_TRACE_BAD := tests/cases/eco_trace_bad
-ECO_TRACE_BAD_RUNS := allowed other_register no_drop after_clear after_reset handshake other_bit irq_no_drop bench_fail cut_short missing
+ECO_TRACE_BAD_RUNS := allowed other_register no_drop after_clear after_reset handshake other_bit irq_no_drop bench_fail cut_short missing \
+  handover no_handover not_last status_late status_queued status_fast status_released idle_early idle_fast idle_eco \
+  idle_other_bit idle_after_clear idle_after_reset irq_early irq_eco
 
 test-eco-trace-compare:
 	@mkdir -p $(ECO_TRACE_DIR)

@@ -1,15 +1,23 @@
 #!/usr/bin/env python3
 """Compare the port traces of an ECO netlist with those of its released netlist, run for run.
 
-Every channel must match edge for edge but for three kinds of difference, each
-set on the ECO side alone: an ERROR read that differs in bit 5 only, an
-IRQ_STATUS read that differs in bit 1 only, and lite_irq high. Each is allowed
-only while a dropped operation can hold its bit. An operation on the link is
-taken as dropped when its mask names none of the clusters that CTRL may enable
-as the dispatcher takes it, CTRL being followed from its reset value through
-the Lite writes and rst_lite_n. The bit can be set from three edges after the
-link transfer until a W1C write taken after that edge has been answered, or
-until a core reset.
+Every channel must match edge for edge but for the differences that two
+events can cause, each allowed only while the event can hold it.
+
+A dropped operation can set, on the ECO side alone, ERROR bit 5 and IRQ_STATUS
+bit 1 in reads, and lite_irq. An operation on the link is taken as dropped
+when its mask names none of the clusters that CTRL may enable as the
+dispatcher takes it, CTRL being followed from its reset value through the Lite
+writes and rst_lite_n. The bits can be set from three edges after the link
+transfer until a W1C write taken after that edge has been answered, or until
+a core reset.
+
+A hand-over is an edge at which the last R beat or a B response is handed
+over and an AR or AW address is taken. After it the released netlist shows
+STATUS bit 5 low for one cycle, and a STATUS read that takes its data in that
+cycle can differ in bit 5, set on the ECO side alone. IRQ_STATUS bit 0 in reads
+and lite_irq can be set on the released side alone, from three edges after
+the hand-over until the same kind of clear or reset.
 """
 import argparse
 import os
@@ -18,9 +26,12 @@ import sys
 from trace_compare import CheckError, read_trace
 
 REG_CTRL = 0x004
+REG_STATUS = 0x008
 REG_ERROR = 0x00C
 REG_IRQ_STATUS = 0x014
+STATUS_BURST = 0x20
 ERROR_DROPPED = 0x20
+IRQ_IDLE = 0x1
 IRQ_ERROR = 0x2
 CTRL_RESET = 0xF
 
@@ -35,6 +46,20 @@ DISPATCH_SLACK = 2
 RESET_SLACK = 8
 # a clear acts by its write response, and lite_irq falls at the next clk_lite edge
 IRQ_FALL_SLACK = 2
+
+# after a hand-over at edge t the released netlist registers burst_active low
+# at t+1, since the new address reaches its queue count only at t+1 (aw_push,
+# ar_push), and STATUS follows at t+2; a Lite read that takes its data at edge
+# t+3 returns STATUS bit 5 low, IRQ_STATUS bit 0 is set at t+3, and lite_irq
+# rises at t+4 at the earliest
+HANDOVER_STATUS_SAMPLE = 3
+HANDOVER_SET_LATENCY = 3
+HANDOVER_IRQ_LATENCY = 4
+# a Lite read takes its data at the clk_lite edge two Lite cycles after its
+# address, or one Lite cycle after the previous read's response, and returns
+# the value that the clk registers took at the edge before
+LITE_CYCLE = 2
+READ_DATA_LATENCY = 4
 
 STRICT = ("op", "axi_aw", "axi_w", "axi_b", "axi_ar", "axi_r",
           "lite_aw", "lite_w", "lite_b", "lite_ar", "lite_phase")
@@ -99,7 +124,9 @@ def lite_transactions(events, resets):
     stream.sort(key=lambda item: (item[0], order[item[1]]))
 
     reads, writes = [], []
-    address = data = read_address = None
+    address = data = None
+    # the port takes the next read address once it has the data of the last
+    read_addresses = []
 
     def flush(response):
         if address is not None and data is not None:
@@ -113,21 +140,22 @@ def lite_transactions(events, resets):
         elif channel == "lite_w":
             data = (edge, payload)
         elif channel == "lite_ar":
-            read_address = (edge, number(fields(payload).get("addr", ""), "lite_ar addr"))
+            read_addresses.append((edge, number(fields(payload).get("addr", ""), "lite_ar addr")))
         elif channel == "lite_b":
             if address is None or data is None:
                 raise CheckError("lite_b at edge %d answers no write" % edge)
             flush(edge)
             address = data = None
         elif channel == "lite_r":
-            if read_address is None:
+            if not read_addresses:
                 raise CheckError("lite_r at edge %d answers no read" % edge)
-            reads.append((read_address[0], edge, read_address[1]))
-            read_address = None
+            first, read_address = read_addresses.pop(0)
+            reads.append((first, edge, read_address))
         else:
             # a transaction in flight at rst_lite_n is dropped; a write may have acted before it
             flush(None)
-            address = data = read_address = None
+            address = data = None
+            read_addresses = []
     flush(None)
     return reads, writes
 
@@ -174,16 +202,37 @@ def ctrl_intervals(writes, lite_resets):
     return intervals
 
 
-def windows(drops, clears, core_resets, latency, slack):
-    """For each drop, the edges over which its bit may be set: [open, close)."""
+def windows(starts, clears, core_resets, latency, slack, set_latency=SET_LATENCY):
+    """For each drop or hand-over, the edges over which its bit may be set: [open, close)."""
     result = []
-    for edge in drops:
+    for edge in starts:
         opened = edge + latency
-        closes = [b for h, b in clears if h >= edge + SET_LATENCY and b >= opened]
+        closes = [b for h, b in clears if h >= edge + set_latency and b >= opened]
         # a core reset clears every bit set before its release
         closes += [max(opened, asserted + RESET_SLACK) for asserted, released in core_resets
                    if released is None or released > edge]
         result.append((opened, min(closes) + slack if closes else None))
+    return result
+
+
+def handovers(events):
+    """Edges at which a response is handed over and an address taken."""
+    responses = {edge for edge, payload in events.get("axi_r", []) if fields(payload).get("last") == "1"}
+    responses |= {edge for edge, _ in events.get("axi_b", [])}
+    addresses = {edge for channel in ("axi_ar", "axi_aw") for edge, _ in events.get(channel, [])}
+    return sorted(responses & addresses)
+
+
+def sample_edges(reads):
+    """The edge at which each read takes its data, by the edge of its response."""
+    result = {}
+    previous = None
+    for first, edge, address in sorted(reads, key=lambda read: read[1]):
+        taken = first + READ_DATA_LATENCY
+        if previous is not None:
+            taken = max(taken, previous + LITE_CYCLE)
+        result[edge] = taken
+        previous = edge
     return result
 
 
@@ -262,7 +311,38 @@ def compare_run(release, eco, release_resets, eco_resets):
     irq_windows = windows(drops, clears_of(REG_IRQ_STATUS, IRQ_ERROR), core_resets, SET_LATENCY, 0)
     irq_level_windows = windows(drops, clears_of(REG_IRQ_STATUS, IRQ_ERROR), core_resets, IRQ_LATENCY, IRQ_FALL_SLACK)
 
-    counts = {"ERROR bit 5": 0, "IRQ_STATUS bit 1": 0, "lite_irq": 0}
+    # hand-overs
+    handed = handovers(old)
+    idle_clears = clears_of(REG_IRQ_STATUS, IRQ_IDLE)
+    idle_windows = windows(handed, idle_clears, core_resets, HANDOVER_SET_LATENCY, 0, HANDOVER_SET_LATENCY)
+    idle_level_windows = windows(handed, idle_clears, core_resets, HANDOVER_IRQ_LATENCY, IRQ_FALL_SLACK,
+                                 HANDOVER_SET_LATENCY)
+    low_samples = {edge + HANDOVER_STATUS_SAMPLE for edge in handed}
+    samples = sample_edges(reads)
+
+    def dropped(spans):
+        return lambda first, edge: any(opened <= edge and (closed is None or closed > first) for opened, closed in spans)
+
+    def held_low(first, edge):
+        return samples[edge] in low_samples and samples[edge] + LITE_CYCLE <= edge
+
+    def idle_set(first, edge):
+        seen = samples[edge] - 1
+        return samples[edge] + LITE_CYCLE <= edge and any(
+            opened <= seen and (closed is None or closed > seen) for opened, closed in idle_windows)
+
+    # per register: bit, kind, the side that sets it, its test and its refusal
+    names = {REG_STATUS: "STATUS", REG_ERROR: "ERROR", REG_IRQ_STATUS: "IRQ_STATUS"}
+    rules = {
+        REG_STATUS: [(STATUS_BURST, "STATUS bit 5", "ECO", held_low,
+                      "where no hand-over holds it low on the released netlist")],
+        REG_ERROR: [(ERROR_DROPPED, "ERROR bit 5", "ECO", dropped(error_windows), "where no dropped operation can hold it")],
+        REG_IRQ_STATUS: [(IRQ_ERROR, "IRQ_STATUS bit 1", "ECO", dropped(irq_windows), "where no dropped operation can hold it"),
+                         (IRQ_IDLE, "IRQ_STATUS bit 0", "released netlist", idle_set, "where no hand-over can hold it")],
+    }
+
+    counts = {"ERROR bit 5": 0, "IRQ_STATUS bit 1": 0, "lite_irq": 0,
+              "STATUS bit 5": 0, "IRQ_STATUS bit 0": 0, "lite_irq released": 0}
     refused = []
 
     old_reads, new_reads = old.get("lite_r", []), new.get("lite_r", [])
@@ -282,32 +362,42 @@ def compare_run(release, eco, release_resets, eco_resets):
         except CheckError:
             refused.append("lite_r at edge %d: data %s, ECO %s" % (edge, one.get("data"), two.get("data")))
             continue
-        if address in (REG_ERROR, REG_IRQ_STATUS):
-            name, bit, kind, spans = (("ERROR", ERROR_DROPPED, "ERROR bit 5", error_windows) if address == REG_ERROR
-                                      else ("IRQ_STATUS", IRQ_ERROR, "IRQ_STATUS bit 1", irq_windows))
-            if (value ^ changed) & ~bit:
-                refused.append("lite_r at edge %d: %s read 0x%08x, ECO 0x%08x, bits 0x%08x differ besides %s" % (
-                    edge, name, value, changed, (value ^ changed) & ~bit, kind.split(" ", 1)[1]))
-                continue
-            if value & bit:
-                refused.append("lite_r at edge %d: %s set on the released netlist alone" % (edge, kind))
-                continue
-        else:
+        if address not in rules:
             refused.append("lite_r at edge %d: read of 0x%03x 0x%08x, ECO 0x%08x" % (edge, address, value, changed))
             continue
-        if any(opened <= edge and (closed is None or closed > first) for opened, closed in spans):
+        differing = value ^ changed
+        known = sum(rule[0] for rule in rules[address])
+        if differing & ~known:
+            refused.append("lite_r at edge %d: %s read 0x%08x, ECO 0x%08x, bits 0x%08x differ besides %s" % (
+                edge, names[address], value, changed, differing & ~known,
+                " and ".join(rule[1].split(" ", 1)[1] for rule in rules[address])))
+            continue
+        problems, kinds = [], []
+        for bit, kind, side, allowed, where in rules[address]:
+            if not differing & bit:
+                continue
+            if not (changed if side == "ECO" else value) & bit:
+                problems.append("lite_r at edge %d: %s set on the %s alone" % (
+                    edge, kind, "released netlist" if side == "ECO" else "ECO"))
+            elif not allowed(first, edge):
+                problems.append("lite_r at edge %d: %s set on the %s %s" % (edge, kind, side, where))
+            else:
+                kinds.append(kind)
+        refused += problems
+        for kind in kinds if not problems else []:
             counts[kind] += 1
-        else:
-            refused.append("lite_r at edge %d: %s set on the ECO where no dropped operation can hold it" % (edge, kind))
 
     for first, after, level, eco_level in irq_segments(old.get("lite_irq", []), new.get("lite_irq", []), old_end):
         if (level, eco_level) == ("0", "1") and covered(first, after, irq_level_windows):
             counts["lite_irq"] += 1
+        elif (level, eco_level) == ("1", "0") and covered(first, after, idle_level_windows):
+            counts["lite_irq released"] += 1
         else:
-            refused.append("lite_irq from edge %d to %d: %s, ECO %s%s" % (
-                first, after, level, eco_level, ", where no dropped operation can hold it" if (level, eco_level) == ("0", "1") else ""))
+            where = {("0", "1"): ", where no dropped operation can hold it",
+                     ("1", "0"): ", where no hand-over can hold it"}.get((level, eco_level), "")
+            refused.append("lite_irq from edge %d to %d: %s, ECO %s%s" % (first, after, level, eco_level, where))
 
-    return faults, refused, counts, len(drops), uncertain
+    return faults, refused, counts, len(drops), uncertain, len(handed)
 
 
 def main():
@@ -322,7 +412,8 @@ def main():
     tests = args.tests.split()
     misses = set(args.release_misses.split())
     lines, failures = [], []
-    totals = {"ERROR bit 5": 0, "IRQ_STATUS bit 1": 0, "lite_irq": 0, "not allowed": 0}
+    totals = {"ERROR bit 5": 0, "IRQ_STATUS bit 1": 0, "lite_irq": 0,
+              "STATUS bit 5": 0, "IRQ_STATUS bit 0": 0, "lite_irq released": 0, "not allowed": 0}
     if not tests:
         failures.append("no run named")
     try:
@@ -345,7 +436,7 @@ def main():
             eco = read_trace(os.path.join(args.eco, run + ".trace"))
             release_resets = read_trace(os.path.join(args.release, run + ".resets"))
             eco_resets = read_trace(os.path.join(args.eco, run + ".resets"))
-            faults, refused, counts, drops, uncertain = compare_run(release, eco, release_resets, eco_resets)
+            faults, refused, counts, drops, uncertain, handed = compare_run(release, eco, release_resets, eco_resets)
         except (OSError, CheckError) as error:
             failures.append("%s: could not compare: %s" % (run, error))
             continue
@@ -353,9 +444,12 @@ def main():
         lines.append("%s: %d edges; simulation %.1f s released (bench %s), %.1f s ECO (bench %s)" % (
             run, release[1], release_seconds, release_verdict, eco_seconds, eco_verdict))
         lines.append("%s: events %s" % (run, events))
-        lines.append("%s: drops %d (%d of them by a CTRL write's timing); allowed: ERROR bit 5 %d, IRQ_STATUS bit 1 %d, "
-                     "lite_irq %d; not allowed %d" % (run, drops, uncertain, counts["ERROR bit 5"], counts["IRQ_STATUS bit 1"],
-                                                      counts["lite_irq"], len(faults) + len(refused)))
+        lines.append("%s: drops %d (%d of them by a CTRL write's timing), hand-overs %d; allowed: ERROR bit 5 %d, "
+                     "IRQ_STATUS bit 1 %d, lite_irq %d; after hand-overs STATUS bit 5 %d, IRQ_STATUS bit 0 %d, "
+                     "lite_irq %d; not allowed %d" % (
+                         run, drops, uncertain, handed, counts["ERROR bit 5"], counts["IRQ_STATUS bit 1"], counts["lite_irq"],
+                         counts["STATUS bit 5"], counts["IRQ_STATUS bit 0"], counts["lite_irq released"],
+                         len(faults) + len(refused)))
         for key in counts:
             totals[key] += counts[key]
         totals["not allowed"] += len(faults) + len(refused)
@@ -366,8 +460,10 @@ def main():
 
     lines += ["FAIL " + failure for failure in failures]
     lines.append("%s eco_trace_compare: %d runs; allowed ERROR bit 5 %d, IRQ_STATUS bit 1 %d, lite_irq %d; "
-                 "not allowed %d; %d faults" % ("FAIL" if failures else "PASS", len(tests), totals["ERROR bit 5"],
-                                               totals["IRQ_STATUS bit 1"], totals["lite_irq"], totals["not allowed"], len(failures)))
+                 "after hand-overs STATUS bit 5 %d, IRQ_STATUS bit 0 %d, lite_irq %d; not allowed %d; %d faults" % (
+                     "FAIL" if failures else "PASS", len(tests), totals["ERROR bit 5"], totals["IRQ_STATUS bit 1"],
+                     totals["lite_irq"], totals["STATUS bit 5"], totals["IRQ_STATUS bit 0"], totals["lite_irq released"],
+                     totals["not allowed"], len(failures)))
     print("\n".join(lines))
     if args.report:
         with open(args.report, "w") as handle:
