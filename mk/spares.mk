@@ -98,14 +98,14 @@ spares_free_cells = $(shell expr $(1) - $(call spares_taken_count,$(2),.))
 spares_free_flops = clk=$(shell expr $(1) - $(call spares_taken_count,$(3),_ff_[0-9]*$$)) \
   clk_lite=$(shell expr $(2) - $(call spares_taken_count,$(3),_fflite_[0-9]*$$))
 
-SPARES_M1_ECO := flow/eco/m1.tcl
+SPARES_M1_ECO := flow/eco/m1.tcl flow/eco/m2.tcl
 SPARES_M1_TAKEN := $(SPARES_DIR)/m1_taken.txt
 SPARES_M1_MIN_CELLS = $(call spares_free_cells,$(SPARES_TOP_MIN_CELLS),$(SPARES_M1_TAKEN))
 SPARES_M1_MIN = $(call spares_free_flops,$(SPARES_TOP_CLK),$(SPARES_TOP_CLK_LITE),$(SPARES_M1_TAKEN))
 
 $(SPARES_M1_TAKEN): $(SPARES_M1_ECO)
 	@mkdir -p $(dir $@)
-	@$(call spares_taken,$<,$@) || { rm -f $@; echo "FAIL spares: no taken spares read from $<"; exit 1; }
+	@$(call spares_taken,$^,$@) || { rm -f $@; echo "FAIL spares: no taken spares read from $^"; exit 1; }
 
 check-spares-m1: test-spares test-spares-eco $(SPARES_M1_TAKEN)
 	@echo "check-spares-m1: $$(wc -l < $(SPARES_M1_TAKEN)) spares taken by $(SPARES_M1_ECO); free at least $(SPARES_M1_MIN_CELLS) cells, $(SPARES_M1_MIN)"

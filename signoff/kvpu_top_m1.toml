@@ -10,8 +10,8 @@ cluster_slow = "build/kvpu_cluster/final/kvpu_cluster_slow.lib"
 cluster_typical = "build/kvpu_cluster/final/kvpu_cluster_typical.lib"
 cluster_fast = "build/kvpu_cluster/final/kvpu_cluster_fast.lib"
 
-# the patched sources (ERROR bit 5) and the synthesized netlist of their RTL,
-# the reference for the proofs
+# the patched sources (ERROR bit 5, STATUS bit 5 hold) and the synthesized
+# netlist of their RTL, the reference for the proofs
 [files]
 synth = "build/eco/kvpu_top/synth/synth.v"
 def = "build/kvpu_top_m1/final/kvpu_top.def"
@@ -23,7 +23,7 @@ gds = "build/kvpu_top_m1/final/kvpu_top.gds"
 start = "build/kvpu_top/final/kvpu_top.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "ERROR bit 5 is made in M1 to M7 and their vias from spare cells placed with revision A (Design plan, Spare cells); the base layers, the clock tree, every pin, the outline and the supply grid on M8 and M9 stay as released"
+reason = "ERROR bit 5 and the STATUS bit 5 hold are made in M1 to M7 and their vias from spare cells placed with revision A (Design plan, Spare cells); the base layers, the clock tree, every pin, the outline and the supply grid on M8 and M9 stay as released"
 
 [[mode]]
 name = "func"
