@@ -6,7 +6,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))
 
-.PHONY: eco-src eco-cases eco-bench eco-bench-release eco-bench-bad
+.PHONY: eco-src eco-cases eco-bench eco-bench-release eco-bench-bad eco-bench-handover-before
 
 eco-src: $(ECO_SRC)/applied
 
@@ -32,8 +32,8 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_RELEASED)
 
 # The patched model must leave every released case as it is, but for the
 # lite test, whose drop phase now reads and clears ERROR bit 5, and the new
-# drop test.
-ECO_CASES_CHANGED := lite.hex drop.hex
+# drop and handover tests.
+ECO_CASES_CHANGED := lite.hex drop.hex handover.hex
 
 # The cases are generated aside and replace the folder only when they
 # differ, so that a run that reads them meanwhile never finds it empty.
@@ -59,10 +59,11 @@ eco-cases: $(ECO_SRC)/applied
 
 # the bench's own rules, run inside the patched copy
 ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/mk/bench.mk SHELL=/bin/bash PYTHON=$(PYTHON)
+ECO_BENCH_TESTS = $(BENCH_TESTS) drop handover
 
 eco-bench: eco-cases
 	mkdir -p $(ECO_DIR)/bench
-	$(ECO_BENCH_MAKE) bench BENCH_DIR=$(abspath $(ECO_DIR))/bench BENCH_TESTS="$(BENCH_TESTS) drop"
+	$(ECO_BENCH_MAKE) bench BENCH_DIR=$(abspath $(ECO_DIR))/bench BENCH_TESTS="$(ECO_BENCH_TESTS)"
 
 # The released testbench and cases on the patched RTL. The lite test reads
 # ERROR with all bits after operations were dropped, so it must fail there
@@ -105,6 +106,40 @@ eco-bench-bad: eco-cases
 	    tail -n 5 $$work/drop.log; echo "eco-bench-bad: the drop test passed $$case"; exit 1; fi; \
 	  echo "eco-bench-bad: $$case fails the drop test:"; cat $$work/failures.txt; \
 	done
+
+# The handover test must fail on the patched copy with the released AXI4
+# port, which lacks the mend, in each sub-case and only in the checks of the
+# window between the first response and the second. ECO_BEFORE_PORT names
+# the port that replaces the patched one.
+ECO_BEFORE_PORT ?= rtl/kvpu_axi_port.sv
+ECO_BEFORE_DIR := $(ECO_DIR)/handover-before
+ECO_HANDOVER_CASES := r_ar r_aw b_ar b_aw
+
+eco-bench-handover-before: eco-cases
+	@[ -f "$(ECO_BEFORE_PORT)" ] || { echo "eco-bench-handover-before: no port at '$(ECO_BEFORE_PORT)'"; exit 1; }
+	@work=$(abspath $(ECO_BEFORE_DIR)); log=$$work/handover.log; \
+	rm -rf $$work; mkdir -p $$work/bench; \
+	cp -rp $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $$work/; \
+	cp $(ECO_BEFORE_PORT) $$work/rtl/kvpu_axi_port.sv; \
+	$(MAKE) --no-print-directory -C $$work -f $(CURDIR)/mk/bench.mk SHELL=/bin/bash \
+	  BENCH_DIR=$$work/bench $$work/bench/obj/Vkvpu_tb > $$work/build.log 2>&1 \
+	  || { tail -n 20 $$work/build.log; echo "eco-bench-handover-before: the bench does not build"; exit 1; }; \
+	code=0; (cd $$work && bench/obj/Vkvpu_tb +test=handover +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || code=$$?; \
+	status=0; \
+	[ $$code -eq 0 ] || { echo "eco-bench-handover-before: the simulator exited with code $$code"; status=1; }; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	echo "$$last" | grep -Eq '^BENCH FAIL [0-9]+ of [0-9]+ checks failed$$' \
+	  || { echo "eco-bench-handover-before: the run ended with '$$last'"; status=1; }; \
+	for case in $(ECO_HANDOVER_CASES); do \
+	  failed=$$(sed -nE "s/^SUMMARY handover $$case: [0-9]+ checks, ([0-9]+) failed$$/\1/p" $$log); \
+	  if [ -z "$$failed" ]; then echo "eco-bench-handover-before: no verdict for $$case"; status=1; \
+	  elif [ $$failed -eq 0 ]; then echo "eco-bench-handover-before: $$case passed"; status=1; \
+	  else echo "eco-bench-handover-before: $$case fails $$failed checks:"; grep "^BENCH FAIL handover $$case: " $$log || true; fi; \
+	done; \
+	other=$$(grep 'BENCH FAIL' $$log | grep -Ev -e 'before the second response' -e '^BENCH FAIL [0-9]+ of [0-9]+ checks failed$$' || true); \
+	[ -z "$$other" ] || { echo "$$other"; echo "eco-bench-handover-before: failures other than an early idle interrupt"; status=1; }; \
+	[ $$status -ne 0 ] || echo "eco-bench-handover-before: every sub-case fails on $(ECO_BEFORE_PORT), by an early idle interrupt only"; \
+	exit $$status
 
 # The layers that each ECO changed against its released layout, with M8, M9
 # and their vias held and the supply nets unchanged; with ECO_LAYERS_DRC_a or
