@@ -2,8 +2,8 @@
 # with the patched testbench and cases on both
 
 ECO_TRACE_DIR ?= $(BUILD)/eco_trace
-ECO_TRACE_TESTS ?= axi lite drop reset_core reset_lite reset_both
-ECO_TRACE_RELEASE_MISSES := lite drop
+ECO_TRACE_TESTS ?= axi lite drop handover reset_core reset_lite reset_both
+ECO_TRACE_RELEASE_MISSES := lite drop handover
 ECO_TRACE_A_RELEASE ?= $(BUILD)/kvpu_top/final/kvpu_top.v
 ECO_TRACE_A_ECO ?= $(BUILD)/kvpu_top_m1/final/kvpu_top.v
 ECO_TRACE_B_RELEASE ?= $(BUILD)/kvpu_top_revb/final/kvpu_top.v
