@@ -64,7 +64,7 @@
    "+test=reset_lite +cases=build/eco/src/tests/cases",
    "+test=reset_both +cases=build/eco/src/tests/cases",
    "+test=workload +cases=build/eco/src/tests/cases",
-   "+test=drop +cases=build/eco/src/tests/cases"
+   "+test=drop_handover +cases=build/eco/src/tests/cases"
   ]
  },
  "spec": "build/eco/src/doc/interface.rst",

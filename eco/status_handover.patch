@@ -14,7 +14,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  TESTS = ["alu", "mac", "enable", "memory", "move", "axi", "lite",
 -         "reset_core", "reset_lite", "reset_both", "workload", "drop"]
-+         "reset_core", "reset_lite", "reset_both", "workload", "drop", "handover"]
++         "reset_core", "reset_lite", "reset_both", "workload", "drop", "handover", "drop_handover"]
  
  # a no-operation that names no cluster, dropped whatever CTRL holds
  DROPPED_OP = encode(cls=ref.NOP, mask=0)
@@ -38,7 +38,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      def lite_half(self, kind, address=0, data=0):
          self.entry(LITE_HALF, kind, address, a=data)
  
-@@ -1489,11 +1503,47 @@
+@@ -1489,11 +1503,54 @@
      s.lite_read(ref.REG_COUNT_OPS, s.model.count_ops)
  
  
@@ -78,12 +78,19 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    s.irq_level(0)
 +
 +
++# The sign-off command's bench holds twelve runs at most, so its description
++# of the patched sources runs drop and handover as this one script.
++def test_drop_handover(s):
++    test_drop(s)
++    test_handover(s)
++
++
  BUILDERS = {
      "alu": test_alu, "mac": test_mac, "enable": test_enable, "memory": test_memory,
      "move": test_move, "axi": test_axi, "lite": test_lite, "reset_core": test_reset_core,
      "reset_lite": test_reset_lite, "reset_both": test_reset_both, "workload": test_workload,
 -    "drop": test_drop,
-+    "drop": test_drop, "handover": test_handover,
++    "drop": test_drop, "handover": test_handover, "drop_handover": test_drop_handover,
  }
  
  

@@ -32,8 +32,8 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_RELEASED)
 
 # The patched model must leave every released case as it is, but for the
 # lite test, whose drop phase now reads and clears ERROR bit 5, and the new
-# drop and handover tests.
-ECO_CASES_CHANGED := lite.hex drop.hex handover.hex
+# drop, handover and drop_handover tests.
+ECO_CASES_CHANGED := lite.hex drop.hex handover.hex drop_handover.hex
 
 # The cases are generated aside and replace the folder only when they
 # differ, so that a run that reads them meanwhile never finds it empty.
@@ -59,7 +59,7 @@ eco-cases: $(ECO_SRC)/applied
 
 # the bench's own rules, run inside the patched copy
 ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/mk/bench.mk SHELL=/bin/bash PYTHON=$(PYTHON)
-ECO_BENCH_TESTS = $(BENCH_TESTS) drop handover
+ECO_BENCH_TESTS = $(BENCH_TESTS) drop handover drop_handover
 
 eco-bench: eco-cases
 	mkdir -p $(ECO_DIR)/bench
