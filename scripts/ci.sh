@@ -130,7 +130,7 @@ release_chain() {
   step flow-m1 make eco-m1 eco-m1-revb
   needs flow-m1
   background checks-m1 make -o test-spares check-spares-m1 check-spares-m1-revb eco-m1-gatesim eco-m1-gatesim-revb \
-    M1_GATE_TESTS="drop lite"
+    M1_GATE_TESTS="drop lite handover"
   background layers-m1 make eco-layers
   # both comparisons skip their bad case, which eco-sources ran, since they
   # would rewrite its files at once
@@ -168,11 +168,12 @@ grade_chain() {
   step handoff-revb-g1250 make handoff-revb-g1250
   needs handoff-revb-g1250
   # Its checks come after those of the release's revision B and of the grade
-  # top, whose bad cases write the same files, and its proof after the grade
-  # top's, in the same folder.
+  # top, which write the same files, and its proof after the grade top's, in
+  # the same folder. Their bad cases ran in test-checks, before any gate
+  # simulation.
   wait_for checks-revb release
   wait_for gate-top-g1250
-  background checks-revb-g1250 make -o test-spares checks-revb-g1250
+  background checks-revb-g1250 make -o test-spares -o test-revb-g1250-checks checks-revb-g1250
   wait_for equiv-top-g1250
   background equiv-revb-g1250 make equiv-revb-g1250
 }
@@ -193,7 +194,7 @@ chain release release_chain
 # Without the patched sources the grade and the ECO sources are not run,
 # since either would patch them again beside the other.
 needs inputs
-background eco-sources make eco-bench eco-bench-release eco-bench-bad eco-synth test-spares-eco test-eco-layers \
+background eco-sources make eco-bench eco-bench-release eco-bench-bad eco-bench-handover-before eco-synth test-spares-eco test-eco-layers \
   test-eco-trace-compare
 chain grade grade_chain
 
