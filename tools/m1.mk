@@ -58,10 +58,11 @@ $(eval $(call m1_stage,a,kvpu_top_m1,$$(kvpu_top_RESULTS),))
 $(eval $(call m1_stage,b,kvpu_top_revb_m1,$$(REVB_RESULTS),-revb))
 
 # The patched bench in poppy on each ECO netlist, with the routed cluster,
-# from unknown register values. The drop test must first fail on the
-# released netlist, which lacks ERROR bit 5.
+# from unknown register values. The drop and handover tests must first fail
+# on the released netlist, which lacks ERROR bit 5 and the STATUS bit 5 hold.
 M1_GATE_DIR ?= $(BUILD)/gatesim_m1
-M1_GATE_TESTS ?= $(BENCH_TESTS) drop
+M1_GATE_TESTS ?= $(BENCH_TESTS) drop handover
+M1_GATE_RELEASE_MISSES := drop handover
 M1_GATE_CELLS = $(ASAP7_CELL_SOURCES) $(abspath $(M1_GATE_DIR))/cells/asap7_L.v $(abspath $(M1_GATE_DIR))/cells/asap7_SL.v \
   $(addprefix $(abspath $(ECO_SRC))/,$(GATESIM_MODELS))
 
@@ -78,12 +79,20 @@ endef
 
 # $(1) revision, $(2) released netlist, $(3) ECO netlist
 define m1_gate_pair
-@$(call m1_gate_run,released-$(1),$(2),drop); \
-[ $$result = fail ] || { echo "FAIL eco-m1-gatesim $(1): the drop test passed the released netlist"; exit 1; }; \
-echo "PASS eco-m1-gatesim $(1): the drop test fails on the released netlist: $$(grep -m1 '^SUMMARY' $$log)"
+@for test in $(M1_GATE_RELEASE_MISSES); do \
+  $(call m1_gate_run,released-$(1),$(2),$$test); \
+  [ $$result = fail ] || { echo "FAIL eco-m1-gatesim $(1): the $$test test passed the released netlist"; exit 1; }; \
+  echo "PASS eco-m1-gatesim $(1): the $$test test fails on the released netlist: $$(grep -m1 '^SUMMARY test' $$log)"; \
+done
+@log=$(abspath $(M1_GATE_DIR))/logs/released-$(1).handover.log; \
+for case in $(ECO_HANDOVER_CASES); do \
+  grep -Eq "^SUMMARY handover $$case: [0-9]+ checks, [1-9][0-9]* failed$$" $$log \
+    || { echo "FAIL eco-m1-gatesim $(1): handover $$case did not fail on the released netlist"; exit 1; }; \
+done; \
+echo "PASS eco-m1-gatesim $(1): every handover sub-case fails on the released netlist ($(ECO_HANDOVER_CASES))"
 @status=0; for test in $(M1_GATE_TESTS); do \
   $(call m1_gate_run,m1-$(1),$(3),$$test); \
-  echo "$$result $(1) $$test: $$(grep -m1 '^SUMMARY' $$log)"; [ $$result = pass ] || status=1; \
+  echo "$$result $(1) $$test: $$(grep -m1 '^SUMMARY test' $$log)"; [ $$result = pass ] || status=1; \
 done; exit $$status
 endef
 
