@@ -61,7 +61,7 @@
    "+test=drop +cases=build/eco/src/tests/cases"
   ]
  },
- "spec": "build/eco/src/doc/interface.rst",
+ "spec": "doc/interface.rst",
  "model": "build/eco/src/model/kvpu_ref.py",
  "macros": [
   "fakeram7_256x32"

@@ -67,7 +67,7 @@
    "+test=drop_handover +cases=build/eco/src/tests/cases"
   ]
  },
- "spec": "build/eco/src/doc/interface.rst",
+ "spec": "doc/interface.rst",
  "model": "build/eco/src/model/kvpu_ref.py",
  "macros": [
   "fakeram_256x128",
