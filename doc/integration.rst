@@ -545,20 +545,7 @@ Release 1.3: revision B at speed grade g1250
 Release 1.3 adds the grade in revision B's site. It is made from the
 grade's routed revision A top by the same ECO as the release's revision B,
 with the grade's clusters. Each grade top goes with one floorplan revision
-of the SoC:
-
-.. list-table::
-   :header-rows: 1
-
-   * - SoC floorplan
-     - Release (847 ps)
-     - Grade g1250 (800 ps)
-   * - Revision A (AXI4 on the north edge)
-     - ``kvpu_top_a``
-     - ``kvpu_top_g1250``
-   * - Revision B (AXI4 on the west edge)
-     - ``kvpu_top_b``
-     - ``kvpu_top_b_g1250``
+of the SoC (table in Release 1.4).
 
 The grade's revision B has its AXI4 pins on the west edge on M4, in the DMA
 fabric's order, each at exactly the place that it has in the release's
@@ -593,3 +580,52 @@ outputs in func mode, and the grade top holds its side of every cluster pin
 to the cluster's budgets, which ``make check-cluster-shares-g1250`` checks
 on the routed top.
 
+Release 1.4: STATUS bit 5 across a hand-over
+--------------------------------------------
+
+Release 1.4 keeps STATUS bit 5 high while an AXI4 address that the port has
+taken waits in its input register. A master that issues its next address
+at the edge that takes the last response of the one before, as a DMA
+engine does, then sees STATUS non-zero and gets no idle interrupt
+(IRQ_STATUS bit 0) until its last burst is answered (Interface
+specification, Control registers). The patch ``eco/status_handover.patch``
+holds the RTL change and its test, and is applied after the ERROR bit 5
+patch to the same copy of the released sources.
+
+The release's tops take the change as a second metal-only change on their
+ECO layouts: ``flow/eco/m2.tcl`` rewires three spare cells of group ``g5``
+beside the AXI4 port after ``flow/eco/m1.tcl`` (``make eco-m1
+eco-m1-revb``), so ``kvpu_top-m1`` and ``kvpu_top-revb-m1`` carry both
+changes. The grade's tops are synthesized and laid out again from the
+patched sources, and the grade's revision B is made again by its ECO. The
+clusters of both speeds are unchanged. Each top goes with one floorplan
+revision of the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SoC floorplan
+     - Release (847 ps)
+     - Grade g1250 (800 ps)
+   * - Revision A (AXI4 on the north edge)
+     - ``kvpu_top_a_m1``
+     - ``kvpu_top_g1250``
+   * - Revision B (AXI4 on the west edge)
+     - ``kvpu_top_b_m1``
+     - ``kvpu_top_b_g1250``
+
+For the SoC the change is the following:
+
+* From an idle port, STATUS bit 5 is set at the second ``clk`` edge after
+  the address handshake, one edge earlier than before, and it no longer
+  falls between two bursts whose second address is taken no later than the
+  first's last response. Every other register, latency and handshake is as
+  in release 1.3.
+* In the release's tops every pin, the outline, the clock tree, the
+  budgets, the bump sites and the cluster views stay as in release 1.1. The
+  masks of M1 to M7 and V1 to V6 change near the spare groups and the new
+  wires (``make eco-layers``).
+* The grade's tops are new layouts in the same outlines, with every pin in
+  place (``make check-grade-pins``, ``make revb-pins-g1250``) and the
+  budgets of release 1.3. Their netlists, GDS and views are new, and
+  ``make handoff`` writes them into the same folders.

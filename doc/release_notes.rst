@@ -15,6 +15,12 @@ made it.
      - Content
      - Call
      - Record
+   * - 1.4
+     - STATUS bit 5 held across an AXI4 hand-over: a second metal-only
+       change on the release's ECO tops, the grade's tops laid out again
+     - ``make signoff`` at commit 39f65cf with ``SIGNOFF_LEVELS`` naming
+       the four tops, from a clean checkout
+     - runs/21-status-hold.rst
    * - 1.3
      - revision B at speed grade g1250, the grade cluster's budgets held at
        the top
@@ -62,7 +68,8 @@ The own checks are listed below.
 * The changed layers of each ECO with the DRC windows that were drawn
   (``make eco-layers``).
 * The spare-cell check of each layout.
-* The patched testbench on each ECO netlist (``make eco-m1-gatesim
+* The patched testbench on each ECO netlist, after its drop and handover
+  tests have failed on the released netlist (``make eco-m1-gatesim
   eco-m1-gatesim-revb``).
 * Revision B's floorplan, cluster-instance and pin-order checks.
 * The drop of both levels added per rail (``make drop-sum``).
@@ -111,7 +118,11 @@ bit 5 patch and runs its testbench, its broken copies and its synthesis,
 builds the metal-only ECO of both revisions, and runs their spare check,
 the patched testbench's drop and lite tests at gate level, the
 changed-layer check, the port-trace comparison and the sign-off command's
-frozen, equiv and structure checks. For release 1.2 it builds both grade
+frozen, equiv and structure checks. From release 1.4 the patched sources
+include the STATUS bit 5 hold, the ECO of both revisions carries it, the
+handover test runs at gate level beside the drop and lite tests and must
+first fail on the unmended port at RTL (``make
+eco-bench-handover-before``). For release 1.2 it builds both grade
 levels through routing with their gates, early sign-off, floorplan, SLVT,
 spare and pin checks and their proofs, and for release 1.3 the grade's
 share and margin checks and its revision B with its checks and proof. The
@@ -141,10 +152,12 @@ Other targets:
    * - ``scripts/drc_windows.py``
      - the windows that the sign-off DRC runs covered
    * - ``make eco-src eco-bench eco-synth``
-     - the ERROR bit 5 patch (eco/) applied to a copy of the sources, its
-       testbench run and its reference netlist synthesized
+     - the patches in eco/ (ERROR bit 5, then the STATUS bit 5 hold)
+       applied in order to a copy of the sources, its testbench run and its
+       reference netlist synthesized
    * - ``make eco-m1 eco-m1-revb``
-     - the metal-only ECO of each revision, built from its routed top
+     - the metal-only ECO of each revision (both changes), built from its
+       routed top
    * - ``make handoff-cluster-g1250``, then ``make handoff-top-g1250``
      - each grade level to ``build/<level>_g1250/final``
    * - ``make cluster-shares-g1250``
@@ -163,6 +176,103 @@ Other targets:
        and cost of the cures by class
    * - ``make compare-sdc-release``
      - the release's written constraints against those of release 1.1
+
+Release 1.4
+-----------
+
+Release 1.4 keeps STATUS bit 5 high while an AXI4 address that the port
+has taken waits in its input register, so that STATUS does not read zero,
+and IRQ_STATUS bit 0 is not set, between two bursts whose second address is
+taken no later than the first's last response (Interface specification,
+Control registers). The RTL change and its ``handover`` test are the patch
+``eco/status_handover.patch``, applied after the ERROR bit 5 patch. The
+release's tops of both revisions take it as a second metal-only change on
+their ECO layouts (three spares of group ``g5``, ``flow/eco/m2.tcl``), and
+the grade's tops were synthesized and laid out again from the patched
+sources, with the grade's revision B made again by its ECO. The clusters
+and the release's layouts without the ECO are unchanged
+(runs/21-status-hold.rst).
+
+One ``make signoff`` call from a clean checkout of commit 39f65cf with an
+empty build folder signed off the four changed tops and, as the call does
+for every top that it names, both clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kvpu_top-m1``
+     - ``kvpu_top-revb-m1``
+     - ``kvpu_top-g1250``
+     - ``kvpu_top-revb-g1250``
+   * - Verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup, hold (clusters by their views)
+     - +47.9 ps, +9.1 ps
+     - +47.2 ps, +9.0 ps
+     - +28.2 ps, +8.8 ps
+     - +28.2 ps, +8.8 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +25.9 ps, +7.1 ps (+4.5 ps in shift)
+     - +7.5 ps, +7.0 ps (+4.4 ps in shift)
+     - +23.7 ps, +8.9 ps
+     - +23.7 ps, +8.9 ps
+   * - Static drop of the top, VDD / VSS; sum with the cluster
+     - 1.55% / 1.48%; 2.22% / 2.10%
+     - 1.55% / 1.48%; 2.22% / 2.10%
+     - 1.63% / 1.56%; 2.24% / 2.14%
+     - 1.63% / 1.56%; 2.24% / 2.14%
+   * - Power, workload at TT
+     - 354.17 mW
+     - 354.17 mW
+     - 373.14 mW
+     - 373.14 mW
+   * - Change against the layout it starts from
+     - metal only: 60 nets on M1 to M7, 26 spares taken of 312; frozen
+       check 8 of 8
+     - the same
+     - new layout from the patched RTL; every pin in place
+     - revision B's ECO again: 339 cells added or moved of the 4,000 allowed; frozen check 7 of 7
+
+The two clusters gave SIGNOFF PASS with 28 checks each, with their
+release 1.0.1 and 1.3 figures (cluster +16.0 / +8.8 ps, grade cluster
++26.4 / +7.3 ps). Every top is proved equal to the netlist of the patched
+RTL, and the handover test passes on each top's netlist in the sign-off
+command's gate simulation (``drop_handover``) and fails on each released
+netlist of the release (``make eco-m1-gatesim eco-m1-gatesim-revb``). The
+port traces of the release's ECO tops differ from release 1.0.1's only
+where ERROR bit 5 and the hand-overs allow (``make eco-trace-compare``).
+The grade's checks passed on the new layouts: every cluster pin within its
+budget (least margin 4.8 ps, on the scan chain out of ``u_cluster3``), revision A's margins for the ECO, and
+every pin of revision B at the release revision B's place.
+
+Every own check of the call passed: flat timing of each top with
+insertion of 248.0, 481.1 and 372.7 ps (release) and 243.9, 509.7 and
+372.0 ps (grade) against the caps of 380, 650 and 450 ps, the reset wires,
+the scan shift and reset runs, the ECO's changed layers (33 of the 54
+changed windows drawn by the call's DRC runs, all clean) and the drop sums.
+Revision A of the grade leaves the ECO +79.1, +89.6 and +64.8 ps on the
+AXI4 inputs, AXI4 outputs and link inputs. CI passed 37 steps in 1,278 s
+in a clean clone of 39f65cf beside the call, and all eight DEFs of the call,
+of CI and of the working checkout have the same SHA-256 sums. ``make
+handoff`` in the working checkout, on those layouts, wrote all 16 hand-off
+SDCs, and each passed its check.
+
+.. image:: images/kvpu_top_eco_m1.png
+   :width: 560
+   :alt: revision A's metal-only ECO: the changed nets over the spine and the lower clusters
+
+The picture shows the 60 nets whose wiring the metal-only ECO of revision A
+changed, over the spine's cells and banks (top) and ``u_cluster2`` and
+``u_cluster3`` (bottom), from the ECO's DEF (``make pictures-eco``, the
+layout of commit 39f65cf). The long wires along the spine join the control
+registers' group at the west end with groups ``g1`` and ``g2`` beside the
+dispatcher and the read multiplexer, for ERROR bit 5. The short wires at the
+upper left join group ``g5`` with ``burst_active`` and the AXI4 port's
+handshake registers, for the STATUS bit 5 hold.
 
 Release 1.3
 -----------
@@ -240,7 +350,8 @@ passed their check (Integration notes, Release 1.3).
    :alt: the routed revision B top of the grade, its wires and supply grid, with the AXI4 pins on the west edge
 
 The picture is the routed revision B top of the grade (``make
-pictures-routed-revb-g1250``), from release 1.3's layout.
+pictures-routed-revb-g1250``), from release 1.4's layout, which the grade's new
+layout run changed.
 
 Release 1.2
 -----------
@@ -383,18 +494,8 @@ after it on its layouts (runs/16-release-1.1.rst). The figures of release
        ``clk_lite``
      - the same
 
-.. image:: images/kvpu_top_eco_m1.png
-   :width: 560
-   :alt: revision A's ECO: the changed nets over the spine and the lower clusters
-
-The picture shows the 50 nets whose wiring revision A's ECO changed, over
-the spine's cells and banks (top) and ``u_cluster2`` and ``u_cluster3``
-(bottom), from the ECO's DEF (``make pictures-eco``, the layout of commit
-b26f8b4). The long wires along the spine join the control registers' group
-at the west end with groups ``g1`` and ``g2`` beside the dispatcher and the
-read multiplexer. The wire in the channel between the lower clusters rises
-from the ``lite_wdata[5]`` pin at the south edge, and the one that leaves
-the picture's top edge reaches the buffer of the dispatcher's group.
+Release 1.4 added a second change to the same ECO layouts, and its
+section shows their changed nets.
 
 Release 1.0.1
 -------------

@@ -462,3 +462,33 @@ runs/08-first-signoff.rst.
      -
      - 37 steps passed in 2,262 s beside the call and in 1,654 s alone;
        all eight DEFs equal to the call's
+   * - 21-status-hold, handover test
+     - patched RTL and both ECO netlists
+     - make eco-bench, eco-bench-handover-before, eco-m1-gatesim
+     -
+     -
+     -
+     -
+     -
+     - 15 runs pass; the handover test fails on the unmended port in all
+       four sub-cases, at RTL and on both released netlists
+   * - 21-status-hold, call
+     - both clusters, the release's ECO tops, both grade tops
+     - make signoff from a clean checkout of 39f65cf
+     - top +47.9 (m1), +47.2 (revb-m1), +28.2 (grade A and B); flat +25.9,
+       +7.5, +23.7
+     - 0
+     - +9.1, +9.0, +8.8; flat +7.1, +7.0, +8.9 at FF
+     -
+     - 0 (sign-off DRC; 33 of the ECO's 54 changed windows)
+     - ECO 60 nets through 26 spares; grade top 70,931 (A) routed; drop
+       sums 2.22% and 2.24%
+   * - 21-status-hold, CI
+     - every level, revision and the grade's revision B
+     - make ci in a clean clone of 39f65cf beside the call
+     -
+     -
+     -
+     -
+     -
+     - 37 steps passed in 1,278 s; all eight DEFs equal to the call's

@@ -48,19 +48,19 @@ kvpu_top,wire_length_um,940754
 kvpu_top-g1250,bench_bank_accesses_per_cycle,2.41
 kvpu_top-g1250,bench_cycles,4117
 kvpu_top-g1250,bench_macs_per_lane_cycle,1.97
-kvpu_top-g1250,cell_area_um2,11051.2
+kvpu_top-g1250,cell_area_um2,11018.1
 kvpu_top-g1250,core_area_um2,54047.1
 kvpu_top-g1250,die_area_um2,137365
 kvpu_top-g1250,excepted_endpoints,16
 kvpu_top-g1250,exceptions,7
-kvpu_top-g1250,hold_slack_ns,0.008807
+kvpu_top-g1250,hold_slack_ns,0.008839
 kvpu_top-g1250,max_delays_ns,10.8
 kvpu_top-g1250,period_ns,0.8
-kvpu_top-g1250,power_mw,373.287
-kvpu_top-g1250,setup_slack_ns,0.04449
-kvpu_top-g1250,synth_cells,43680
-kvpu_top-g1250,timed_endpoints,64623
-kvpu_top-g1250,wire_length_um,943652
+kvpu_top-g1250,power_mw,373.143
+kvpu_top-g1250,setup_slack_ns,0.028226
+kvpu_top-g1250,synth_cells,43255
+kvpu_top-g1250,timed_endpoints,64619
+kvpu_top-g1250,wire_length_um,958751
 kvpu_top-m1,bench_bank_accesses_per_cycle,2.41
 kvpu_top-m1,bench_cycles,4117
 kvpu_top-m1,bench_macs_per_lane_cycle,1.97
@@ -74,9 +74,9 @@ kvpu_top-m1,max_delays_ns,10.847
 kvpu_top-m1,period_ns,0.847
 kvpu_top-m1,power_mw,354.166
 kvpu_top-m1,setup_slack_ns,0.047895
-kvpu_top-m1,synth_cells,43781
+kvpu_top-m1,synth_cells,43656
 kvpu_top-m1,timed_endpoints,64609
-kvpu_top-m1,wire_length_um,942057
+kvpu_top-m1,wire_length_um,942309
 kvpu_top-revb,bench_bank_accesses_per_cycle,2.41
 kvpu_top-revb,bench_cycles,4117
 kvpu_top-revb,bench_macs_per_lane_cycle,1.97
@@ -97,20 +97,20 @@ kvpu_top-revb,wire_length_um,926514
 kvpu_top-revb-g1250,bench_bank_accesses_per_cycle,2.41
 kvpu_top-revb-g1250,bench_cycles,4117
 kvpu_top-revb-g1250,bench_macs_per_lane_cycle,1.97
-kvpu_top-revb-g1250,cell_area_um2,11018.3
+kvpu_top-revb-g1250,cell_area_um2,10994.5
 kvpu_top-revb-g1250,core_area_um2,54047.1
 kvpu_top-revb-g1250,die_area_um2,137365
-kvpu_top-revb-g1250,eco_cells_added_or_moved,321
+kvpu_top-revb-g1250,eco_cells_added_or_moved,339
 kvpu_top-revb-g1250,excepted_endpoints,16
 kvpu_top-revb-g1250,exceptions,7
-kvpu_top-revb-g1250,hold_slack_ns,0.008807
+kvpu_top-revb-g1250,hold_slack_ns,0.008848
 kvpu_top-revb-g1250,max_delays_ns,10.8
 kvpu_top-revb-g1250,period_ns,0.8
-kvpu_top-revb-g1250,power_mw,373.288
-kvpu_top-revb-g1250,setup_slack_ns,0.035553
-kvpu_top-revb-g1250,synth_cells,43680
-kvpu_top-revb-g1250,timed_endpoints,64623
-kvpu_top-revb-g1250,wire_length_um,929906
+kvpu_top-revb-g1250,power_mw,373.144
+kvpu_top-revb-g1250,setup_slack_ns,0.028226
+kvpu_top-revb-g1250,synth_cells,43255
+kvpu_top-revb-g1250,timed_endpoints,64619
+kvpu_top-revb-g1250,wire_length_um,944044
 kvpu_top-revb-m1,bench_bank_accesses_per_cycle,2.41
 kvpu_top-revb-m1,bench_cycles,4117
 kvpu_top-revb-m1,bench_macs_per_lane_cycle,1.97
@@ -124,6 +124,6 @@ kvpu_top-revb-m1,max_delays_ns,10.847
 kvpu_top-revb-m1,period_ns,0.847
 kvpu_top-revb-m1,power_mw,354.174
 kvpu_top-revb-m1,setup_slack_ns,0.047207
-kvpu_top-revb-m1,synth_cells,43781
+kvpu_top-revb-m1,synth_cells,43656
 kvpu_top-revb-m1,timed_endpoints,64609
-kvpu_top-revb-m1,wire_length_um,927817
+kvpu_top-revb-m1,wire_length_um,928070
