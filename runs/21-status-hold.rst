@@ -63,7 +63,9 @@ On each released netlist every sub-case fails its two window checks (8 of
 the released port and passes only when every sub-case fails by an early
 idle interrupt alone; given the mended port it fails, as it must. ``make
 eco-bench`` passes all 15 runs, and the released testbench on the patched
-RTL still fails only ``lite`` (``make eco-bench-release``).
+RTL still fails only ``lite`` (``make eco-bench-release``). The grade's
+earlier netlists were rebuilt before the test existed, so it was not run
+on them at gate level; it fails at RTL and on the release's netlists.
 
 Metal-only change of the release's tops
 ---------------------------------------
