@@ -11,10 +11,23 @@ start_all=$SECONDS
 pids=()
 needed=()
 
-# memory and load every 15 s
+# The build folder's disk: a whole run leaves about 23 GB there (measured at
+# 39f65cf), and a run that meets a full disk fails only after its layouts.
+# Below CI_DISK_GB free it stops at once, with the reason.
+need_gb=${CI_DISK_GB:-30}
+free_gb=$(df -P -k build/. | awk 'NR == 2 { printf "%d", $4 / 1048576 }')
+if [ -z "$free_gb" ] || [ "$free_gb" -lt "$need_gb" ]; then
+  echo "FAIL the build folder has ${free_gb:-unknown} GB free, and a run needs ${need_gb} GB" >&2
+  exit 1
+fi
+echo "build folder: $free_gb GB free at the start, $need_gb GB needed"
+
+# memory in use and available (MB), load, and the build folder's free disk
+# (GB) every 15 s
 (
   while sleep 15; do
-    echo "$(date +%T) $(free -m | awk '/^Mem:/ { print $3, $7 }') $(cut -d ' ' -f 1 /proc/loadavg)"
+    echo "$(date +%T) $(free -m | awk '/^Mem:/ { print $3, $7 }') $(cut -d ' ' -f 1 /proc/loadavg)" \
+      "$(df -P -k build/. | awk 'NR == 2 { printf "%.1f", $4 / 1048576 }')"
   done
 ) > "$log_dir/resources.log" &
 monitor=$!
@@ -256,6 +269,10 @@ done
 echo
 cat "$log_dir/times.txt"
 echo "whole run: $whole s"
+awk 'NF >= 5 && (least == "" || $5 < least) { least = $5; at = $1 }
+  END { if (least == "") print "disk: no reading (resources.log)";
+        else printf "disk: least %s GB free in the build folder at %s (resources.log)\n", least, at }' \
+  "$log_dir/resources.log"
 
 echo
 if [ "$failed" -ne 0 ]; then

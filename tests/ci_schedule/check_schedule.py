@@ -211,6 +211,21 @@ def check_lost_status(work):
     check(times["equiv-revb"][2] == "pass", "lost status: equiv-revb, which waits for it, still runs")
 
 
+def check_short_disk(work):
+    """A build folder with less free disk than a run needs stops the run at once."""
+    folder = os.path.join(work, "short-disk")
+    os.makedirs(os.path.join(folder, "scripts"))
+    shutil.copy(os.path.join(ROOT, "scripts", "ci.sh"), os.path.join(folder, "scripts", "ci.sh"))
+    env = dict(os.environ, PATH=HERE + os.pathsep + os.environ["PATH"], CI_DISK_GB="1000000",
+               CI_STUB_SCALE=str(FAILURE_SCALE), CI_STUB_GRAPH=os.path.join(work, "graph.json"),
+               CI_STUB_LOG=os.path.join(folder, "stub.log"))
+    result = subprocess.run(["bash", "scripts/ci.sh"], cwd=folder, env=env, capture_output=True, text=True,
+                            timeout=60)
+    check(result.returncode == 1, "short disk: ci.sh exits 1 (exit %s)" % result.returncode)
+    check("a run needs 1000000 GB" in result.stderr, "short disk: the reason is printed")
+    check(not os.path.exists(os.path.join(folder, "stub.log")), "short disk: no step starts")
+
+
 def check_bad_case(work):
     """The schedule check must fail on ci.sh edited by the bad case's sed script."""
     case = os.path.join(ROOT, "tests", "cases", "ci_schedule_bad")
@@ -232,6 +247,7 @@ def main():
     check_failing_layout(work)
     check_failing_check(work)
     check_lost_status(work)
+    check_short_disk(work)
     print("runs and logs in %s" % work)
     print("%d failed" % len(failures) if failures else "ci schedule: all checks passed")
     return 1 if failures else 0
