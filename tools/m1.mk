@@ -108,3 +108,32 @@ eco-m1-gatesim-revb: $(M1_STAMPS_b)/eco.done eco-cases
 	@rm -rf $(M1_GATE_DIR)/logs/*-b.*; mkdir -p $(M1_GATE_DIR)/logs
 	@$(gatesim_cells)
 	$(call m1_gate_pair,b,$(REVB_FINAL)/kvpu_top.v,$(M1_FINAL_b)/kvpu_top.v)
+
+# The handover test at gate level on a top from before the STATUS bit 5 hold,
+# such as a grade top built at an earlier commit: BEFORE_TOP names its routed
+# netlist and BEFORE_CLUSTER the cluster's. Every sub-case must fail, and only
+# by an early idle interrupt; the run fails if a netlist is missing.
+BEFORE_TOP ?=
+BEFORE_CLUSTER ?=
+BEFORE_NAME ?= before
+.PHONY: eco-gatesim-before
+eco-gatesim-before: GATESIM_DIR = $(M1_GATE_DIR)
+eco-gatesim-before: GATESIM_CLUSTER_NETLIST = $(BEFORE_CLUSTER)
+eco-gatesim-before: eco-cases
+	@for file in "$(BEFORE_TOP)" "$(BEFORE_CLUSTER)"; do \
+	  [ -n "$$file" ] && [ -f "$$file" ] || { echo "FAIL eco-gatesim-before: no netlist at '$$file'"; exit 1; }; done
+	@mkdir -p $(M1_GATE_DIR)/logs; rm -f $(M1_GATE_DIR)/logs/$(BEFORE_NAME).handover.log
+	@$(gatesim_cells)
+	@$(call m1_gate_run,$(BEFORE_NAME),$(BEFORE_TOP),handover); \
+	[ $$result = fail ] || { echo "FAIL eco-gatesim-before $(BEFORE_NAME): the handover test passed $(BEFORE_TOP)"; exit 1; }; \
+	status=0; \
+	for case in $(ECO_HANDOVER_CASES); do \
+	  line=$$(grep -E "^SUMMARY handover $$case: " $$log || true); \
+	  echo "$$line" | grep -Eq "^SUMMARY handover $$case: [0-9]+ checks, [1-9][0-9]* failed$$" \
+	    || { echo "FAIL eco-gatesim-before $(BEFORE_NAME): handover $$case did not fail ('$$line')"; status=1; }; \
+	  grep "^BENCH FAIL handover $$case: " $$log || true; \
+	done; \
+	other=$$(grep 'BENCH FAIL' $$log | grep -Ev -e 'before the second response' -e '^BENCH FAIL [0-9]+ of [0-9]+ checks failed$$' || true); \
+	[ -z "$$other" ] || { echo "$$other"; echo "FAIL eco-gatesim-before $(BEFORE_NAME): failures other than an early idle interrupt"; status=1; }; \
+	[ $$status -ne 0 ] || echo "PASS eco-gatesim-before $(BEFORE_NAME): every handover sub-case fails on $(BEFORE_TOP), by an early idle interrupt only"; \
+	exit $$status
