@@ -242,7 +242,9 @@ release 1.0.1 and 1.3 figures (cluster +16.0 / +8.8 ps, grade cluster
 +26.4 / +7.3 ps). Every top is proved equal to the netlist of the patched
 RTL, and the handover test passes on each top's netlist in the sign-off
 command's gate simulation (``drop_handover``) and fails on each released
-netlist of the release (``make eco-m1-gatesim eco-m1-gatesim-revb``). The
+netlist of the release (``make eco-m1-gatesim eco-m1-gatesim-revb``) and
+on both grade tops of release 1.3, built again from commit 0c37316 (``make
+eco-gatesim-before``). The
 port traces of the release's ECO tops differ from release 1.0.1's only
 where ERROR bit 5 and the hand-overs allow (``make eco-trace-compare``).
 The grade's checks passed on the new layouts: every cluster pin within its

@@ -63,9 +63,24 @@ On each released netlist every sub-case fails its two window checks (8 of
 the released port and passes only when every sub-case fails by an early
 idle interrupt alone; given the mended port it fails, as it must. ``make
 eco-bench`` passes all 15 runs, and the released testbench on the patched
-RTL still fails only ``lite`` (``make eco-bench-release``). The grade's
-earlier netlists were rebuilt before the test existed, so it was not run
-on them at gate level; it fails at RTL and on the release's netlists.
+RTL still fails only ``lite`` (``make eco-bench-release``).
+
+The grade's tops of release 1.3 were built again after the call, from
+commit 0c37316 (the last before this work) in a worktree with a build
+folder of its own (``make handoff-revb-g1250`` and the targets before it,
+in CI's order). Their DEFs have release 1.3's SHA-256 sums
+(``kvpu_top_g1250`` 8523f5232853ff20, revision B 3d7949b714dc8c1b;
+runs/20-revb-g1250.rst). ``make eco-gatesim-before`` ran the handover test
+of the patched testbench at gate level on each, with the grade cluster's
+netlist, and passed on both: every sub-case fails the same two window
+checks as on the release's netlists (8 of 1,600, ``lite_irq`` at t+5 on
+edges 215, 313, 411 and 509, IRQ_STATUS 0x00000001 before the second
+response), and nothing else fails. The target fails when a netlist is
+missing and when it is given the mended grade top of release 1.4
+(``the handover test passed``), and passes on the release's revision A
+without the ECO. With the sign-off command's gate simulation of all four
+release 1.4 tops, the test is thus seen to fail before and pass after the
+mend on every delivered top.
 
 Metal-only change of the release's tops
 ---------------------------------------
@@ -199,6 +214,18 @@ DEF                             SHA-256, first 16 digits
 ``kvpu_top_g1250``              f923c9548e373b98
 ``kvpu_top_revb_g1250``         58138caa74052775
 =============================== ==================================
+
+The first submission of this work, at 7b3a643, failed in the project's CI
+after 655 s: the machine's disk was full (``No space left on device`` in
+both chains), since this work's build folders (the call's, CI's and the
+working build's, about 100 GB) were still on it. They were removed, and CI
+now reads the build folder's free disk first and stops at once below 30 GB,
+with the reason (a whole run leaves about 23 GB). The resources log now
+records the free disk every 15 s and CI prints the least. ``make
+test-ci-schedule`` gained the case of a short disk, where no step may
+start. ``make ci`` in a clean clone of 64275bb then passed 37 of 37 steps
+in 803 s, with 68.5 GB free at the least (91 GB at the start), and its
+eight DEFs again had the sums above.
 
 ``make test-ci-schedule`` failed at the start of this work on its passing
 run: the grade's revision B checks ran the bad cases of the gate

@@ -492,3 +492,23 @@ runs/08-first-signoff.rst.
      -
      -
      - 37 steps passed in 1,278 s; all eight DEFs equal to the call's
+   * - 21-status-hold, gate level before the mend
+     - release 1.3's grade tops, revisions A and B
+     - make handoff-revb-g1250 at 0c37316, then make eco-gatesim-before
+     -
+     -
+     -
+     -
+     -
+     - DEFs with release 1.3's sums; the handover test fails in all four
+       sub-cases on both (8 of 1,600 checks)
+   * - 21-status-hold, CI after the full disk
+     - every level, revision and the grade's revision B
+     - make ci in a clean clone of 64275bb
+     -
+     -
+     -
+     -
+     -
+     - 37 steps passed in 803 s, least 68.5 GB free; all eight DEFs equal
+       to the call's
