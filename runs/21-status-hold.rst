@@ -195,6 +195,21 @@ metal-only ECO changed in each revision, all clean; the other 21 had the
 router's rule check only. The noise-cure estimate was not run on the new
 grade layouts.
 
+Coupling estimate
+-----------------
+
+The router prints its coupling estimate in the grade top's global route
+(``5_1_grt.log`` of ``kvpu_top_g1250`` in the working build, whose DEF has
+the call's SHA-256 sum). Read after the call, its last count finds 225 pins
+among the blocks with edges that switching neighbours may slow past
+71.3 ps, the worst at the top port ``lite_rdata[13]`` with 189.8 ps
+(release 1.2's layout: 198 pins, 181.0 ps at the same port). The estimate
+names only its worst pin, so no figure for the cluster inputs alone comes
+from it. Revision B's ECO prints an estimate in its hold repair session
+with another threshold (254 pins past 113.2 ps, the worst at
+``lite_bvalid`` with 222.0 ps), which is not comparable with the flow's.
+Crosstalk stays unanalyzed; this is read from the logs and holds no limit.
+
 CI
 --
 
