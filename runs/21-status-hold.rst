@@ -240,7 +240,8 @@ records the free disk every 15 s and CI prints the least. ``make
 test-ci-schedule`` gained the case of a short disk, where no step may
 start. ``make ci`` in a clean clone of 64275bb then passed 37 of 37 steps
 in 803 s, with 68.5 GB free at the least (91 GB at the start), and its
-eight DEFs again had the sums above.
+eight DEFs again had the sums above; in a clean clone of 656e0f9 it passed
+37 of 37 in 963 s, 68.7 GB free at the least, the same eight sums.
 
 ``make test-ci-schedule`` failed at the start of this work on its passing
 run: the grade's revision B checks ran the bad cases of the gate

@@ -504,11 +504,11 @@ runs/08-first-signoff.rst.
        sub-cases on both (8 of 1,600 checks)
    * - 21-status-hold, CI after the full disk
      - every level, revision and the grade's revision B
-     - make ci in a clean clone of 64275bb
+     - make ci in clean clones of 64275bb and 656e0f9
      -
      -
      -
      -
      -
-     - 37 steps passed in 803 s, least 68.5 GB free; all eight DEFs equal
-       to the call's
+     - 37 steps passed in 803 s and 963 s, least 68.5 and 68.7 GB free;
+       all eight DEFs equal to the call's
