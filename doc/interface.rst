@@ -575,10 +575,18 @@ beats of a burst are counted from AWLEN. A burst runs on across 4 KB
 boundaries.
 
 Without contention for the shared banks, the port sustains one beat every
-3.5 cycles of ``clk`` (two in seven) for reads and for writes with every
-strobe high, and reads and writes in progress together share that rate. A
-run of writes with only some strobes high sustains one beat every 18
-cycles.
+3.5 cycles of ``clk`` (two in seven) for reads, and for the beats of a
+write burst with every strobe high. Reads and writes in progress together
+share that rate. Write bursts are served one at a time. After a burst's
+last beat the port waits until every beat has been written and the
+response is loaded, and only then starts the next burst. In a run of write
+bursts with every strobe high, a burst of n beats therefore takes 7 cycles
+for each two beats, 6 for a last odd beat and 5 more, so one-beat writes
+follow each other every 11 cycles. With only some strobes high each beat
+takes 18 cycles, and a burst of n beats takes 18n + 2. The added cycles
+of the writes also count beside reads, so one-beat reads and writes in
+pairs take 12 cycles a pair, while pairs of 64-beat bursts keep one beat
+every 3.5 cycles.
 
 Control registers
 -----------------

@@ -512,3 +512,13 @@ runs/08-first-signoff.rst.
      -
      - 37 steps passed in 803 s and 963 s, least 68.5 and 68.7 GB free;
        all eight DEFs equal to the call's
+   * - 22-axi-write-rate
+     - top, AXI4 port
+     - simulation of the RTL at fad8dc4
+     -
+     -
+     -
+     -
+     -
+     - write bursts cost 7 cycles for each two beats, 6 for a last odd beat and 5;
+       18n + 2 with some strobes; reads 3.5 a beat
